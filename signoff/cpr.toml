@@ -1,0 +1,28 @@
+include = "signoff/cpr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/cpr/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cpr/base/6_final.odb"
+gds = "build/flow/results/asap7/cpr/base/6_final.gds"
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplan and the chains are stitched after global placement"
