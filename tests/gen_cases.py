@@ -1,0 +1,862 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.cpr_model import (CprModel, pack_symbols, req_commit, req_set_decim, req_set_mod,  # noqa: E402
+                             req_set_window, req_status, req_write_coef)
+
+CASES = ROOT / "tests" / "cases"
+MAX_CYCLES = 32768                       # depth of the vector array in the bench
+DRAIN_CYCLES = 40                        # covers the 12-cycle slot and the 32-cycle update latency
+
+QPSK_LEVELS = (-128, 128)
+QAM16_LEVELS = (-192, -64, 64, 192)
+TIE_POINTS = ((192, 64), (-64, 192), (-192, -64), (64, -192))
+TIE_PHASE = 5                            # degrees
+
+STATUS_FIELDS = {
+    "opcode": (0, 4), "tag": (4, 4), "result": (8, 2), "pending": (10, 6), "C": (16, 6),
+    "dropped": (22, 6), "mod": (28, 4), "L": (32, 7), "D": (39, 10), "commit": (49, 1),
+}
+ACCEPTED, OUT_OF_RANGE, UNKNOWN = 0, 1, 2
+
+
+def status_fields(word):
+    return {name: (word >> low) & ((1 << width) - 1) for name, (low, width) in STATUS_FIELDS.items()}
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def unpack_symbols(word):
+    return [(signed(word >> (20 * s), 10), signed(word >> (20 * s + 10), 10)) for s in range(4)]
+
+
+def nearest(value, levels):
+    return min(levels, key=lambda level: abs(value - level))
+
+
+def turn(point, degrees):
+    angle = math.radians(degrees)
+    return (point[0] * math.cos(angle) - point[1] * math.sin(angle),
+            point[0] * math.sin(angle) + point[1] * math.cos(angle))
+
+
+def decide(point, qam):
+    levels = QAM16_LEVELS if qam else QPSK_LEVELS
+    return (nearest(point[0], levels), nearest(point[1], levels))
+
+
+def window_centre(length):
+    return (length - 1) // 2
+
+
+def read_num_phases():
+    source = ROOT / "rtl" / "cpr.sv"
+    if source.exists():
+        found = re.search(r"parameter\b[^;=]*\bNUM_PHASES\s*=\s*(\d+)", source.read_text())
+        if found:
+            return int(found.group(1))
+    return 8
+
+
+class Channel:
+    def __init__(self, rng, qam=0, phase=(0, 0, 0, 0), rate=(0, 0, 0, 0), noise=(0, 0, 0, 0)):
+        self.rng = rng
+        self.qam = qam
+        self.phase = list(phase)         # degrees
+        self.rate = list(rate)           # degrees per symbol
+        self.noise = list(noise)         # standard deviation in input LSB
+
+    def pick(self, stream):
+        levels = QAM16_LEVELS if (self.qam >> stream) & 1 else QPSK_LEVELS
+        return (self.rng.choice(levels), self.rng.choice(levels))
+
+    def transmit(self, points):
+        received = []
+        for s, point in enumerate(points):
+            x, y = turn(point, self.phase[s])
+            x += self.rng.gauss(0, self.noise[s])
+            y += self.rng.gauss(0, self.noise[s])
+            received.append(tuple(max(-512, min(511, round(v))) for v in (x, y)))
+            self.phase[s] += self.rate[s]
+        return pack_symbols(received)
+
+    def word(self, points=None):
+        points = points or [self.pick(s) for s in range(4)]
+        return self.transmit(points), points
+
+
+class Row:
+    __slots__ = ("steady", "rst_n", "valid", "kind", "data", "out")
+
+    def __init__(self, rst_n, valid, kind, data, out):
+        self.steady = 0
+        self.rst_n, self.valid, self.kind, self.data, self.out = rst_n, valid, kind, data, out
+
+    def encode(self):
+        inputs = (self.rst_n << 2) | (self.valid << 1) | self.kind
+        if self.out is None:
+            expect, dm_data, fe_phase = 0, 0, 0
+        else:
+            out = self.out
+            expect = 8 | (int(out.dm_valid) << 2) | (int(out.dm_type) << 1) | int(out.fe_valid)
+            dm_data, fe_phase = int(out.dm_data), int(out.fe_phase)
+        return f"{self.steady:x}{inputs:x}{self.data:020x}{expect:x}{dm_data:020x}{fe_phase:012x}"
+
+
+class Run:
+    def __init__(self, name, seed, num_phases):
+        self.name = name
+        self.num_phases = num_phases
+        self.rng = random.Random(seed)
+        self.model = CprModel(num_phases=num_phases)
+        self.rows = []
+        self.sent = []                   # (cycle, transmitted points) of every symbol word
+        self.idle_noise = False          # drive random eq_data and eq_type while eq_valid is low
+        self.tag = 0
+
+    @property
+    def now(self):
+        return len(self.rows)
+
+    # INPUTS
+
+    def step(self, rst_n=1, valid=0, kind=0, data=0):
+        if not valid and self.idle_noise:
+            kind = self.rng.getrandbits(1)
+            data = self.rng.getrandbits(80)
+        out = self.model.step(rst_n, valid, kind, data)
+        self.rows.append(Row(rst_n, valid, kind, data, out))
+        return self.now - 1
+
+    def idle(self, count):
+        for _ in range(count):
+            self.step()
+
+    def reset(self, length, channel=None):
+        for _ in range(length):
+            if channel:
+                self.step(rst_n=0, valid=1, data=channel.word()[0])
+            else:
+                self.step(rst_n=0)
+        return self.now
+
+    def start(self):
+        self.reset(4)
+        self.idle(1)
+
+    def packet(self, word):
+        return self.step(valid=1, kind=1, data=word)
+
+    def next_tag(self):
+        self.tag = (self.tag + 1) & 15
+        return self.tag
+
+    def status(self):
+        return self.packet(req_status(self.next_tag()))
+
+    def set_mod(self, bits):
+        return self.packet(req_set_mod(bits, self.next_tag()))
+
+    def set_window(self, length):
+        return self.packet(req_set_window(length, self.next_tag()))
+
+    def set_decim(self, decimation):
+        return self.packet(req_set_decim(decimation, self.next_tag()))
+
+    def write_coef(self, row, column, value):
+        return self.packet(req_write_coef(row, column, value, self.next_tag()))
+
+    def commit(self):
+        return self.packet(req_commit(self.next_tag()))
+
+    def write_matrix(self, matrix):
+        for row in range(4):
+            for column in range(4):
+                self.write_coef(row, column, matrix[row][column])
+
+    def symbol(self, channel, points=None):
+        word, points = channel.word(points)
+        cycle = self.step(valid=1, data=word)
+        self.sent.append((cycle, points))
+        return cycle
+
+    def symbols(self, channel, count, gap=0.0):
+        cycles = []
+        for _ in range(count):
+            while gap and self.rng.random() < gap:
+                self.step()
+            cycles.append(self.symbol(channel))
+        return cycles
+
+    def random_traffic(self, count):
+        for _ in range(count):
+            choice = self.rng.random()
+            if choice < 0.6:
+                self.step(valid=1, data=self.rng.getrandbits(80))
+            elif choice < 0.75:
+                opcode = self.rng.randrange(16)
+                operand = self.rng.getrandbits(72)
+                if opcode == 2 and self.rng.random() < 0.7:
+                    operand = (operand & ~0x7F) | self.rng.randint(8, 63)
+                if opcode == 3 and self.rng.random() < 0.7:
+                    operand = (operand & ~0x7FF) | self.rng.randint(16, 200)
+                self.packet(opcode | (self.next_tag() << 4) | (operand << 8))
+            else:
+                self.step()
+
+    def finish(self):
+        self.idle(DRAIN_CYCLES)
+
+    # OUTPUTS
+
+    def out(self, cycle):
+        return self.rows[cycle].out
+
+    def answer(self, cycle):
+        out = self.out(cycle + 12)
+        check(out is not None and out.dm_valid and out.dm_type, f"no answer for the packet of cycle {cycle}")
+        return status_fields(int(out.dm_data))
+
+    def delivered(self, start=0, stop=None):
+        found = []
+        for cycle in range(start, self.now if stop is None else stop):
+            out = self.out(cycle)
+            if out is not None and out.dm_valid and not out.dm_type:
+                found.append((cycle, unpack_symbols(int(out.dm_data))))
+        return found
+
+    def updates(self, start=0, stop=None):
+        found = []
+        for cycle in range(start, self.now if stop is None else stop):
+            out = self.out(cycle)
+            if out is not None and out.fe_valid:
+                found.append((cycle, [(int(out.fe_phase) >> (12 * c)) & 4095 for c in range(4)]))
+        return found
+
+    def symbol_number(self, cycle, since):
+        return sum(1 for sent_cycle, _ in self.sent if since <= sent_cycle < cycle)
+
+    def write(self):
+        check(self.now < MAX_CYCLES, f"{self.now} cycles do not fit the bench")
+        lines = ["// generated by tests/gen_cases.py from model/cpr_model.py, do not edit"]
+        lines += [row.encode() for row in self.rows]
+        lines.append("8" + "0" * 54)
+        (CASES / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
+
+
+class CaseError(Exception):
+    pass
+
+
+def check(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+def random_matrix(rng, low=-1024, high=1023):
+    return [[rng.randint(low, high) for _ in range(4)] for _ in range(4)]
+
+
+def mark_steady_state(run, first_symbol, last_symbol, centre):
+    for cycle in range(first_symbol + 12 + centre, last_symbol + 13):
+        run.rows[cycle].steady = 1
+
+
+def check_decisions(run, qam, start, skip=()):
+    delivered = run.delivered(start)
+    errors = 0
+    for number, (_, symbols) in enumerate(delivered):
+        if number in skip:
+            continue
+        points = run.sent[number][1]
+        for s in range(4):
+            if decide(symbols[s], (qam >> s) & 1) != points[s]:
+                errors += 1
+    return errors, len(delivered)
+
+
+# RUNS
+
+def build_workload(run):
+    run.start()
+    run.set_mod(0b0101)
+    run.set_window(32)
+    run.set_decim(16)
+    run.write_matrix(random_matrix(run.rng))
+    run.commit()
+
+    channel = Channel(run.rng, qam=0b0101, phase=(3, -7, 20, 40), rate=(0.01, -0.02, 0.005, 0.03),
+                      noise=(4, 6, 4, 6))
+    cycles = run.symbols(channel, 3000)
+    run.finish()
+
+    mark_steady_state(run, cycles[0], cycles[-1], window_centre(32))
+    measured = [row for row in run.rows if row.steady]
+    slots = sum(1 for row in measured if row.out.dm_valid and not row.out.dm_type)
+    check(slots == len(measured), f"{slots} symbol slots in {len(measured)} steady-state cycles")
+    errors, count = check_decisions(run, 0b0101, cycles[0])
+    check(errors < count * 4 // 100, f"{errors} wrong decisions in {count} symbol words")
+
+
+def build_phase_wrap(run):
+    run.start()
+    run.set_mod(0b1010)
+    run.set_window(16)
+    run.set_decim(16)
+    run.write_matrix([[512, 512, 0, 0],
+                      [1024, 0, 0, 0],
+                      [0, 1024, 0, 0],
+                      [0, 0, 512, 512]])
+    run.commit()
+
+    # Streams 2 and 3 turn at equal and opposite rates, so their mean stays near zero only
+    # when the turn counts are right.
+    channel = Channel(run.rng, qam=0b1010, rate=(0, 0, 360 / 320, -360 / 320), noise=(3, 2, 3, 2))
+    start = run.now
+    for number in range(1600):
+        swing = 20 * math.sin(2 * math.pi * number / 800)
+        channel.phase[0], channel.phase[1] = swing, -swing
+        run.symbol(channel)
+    run.finish()
+
+    straddles = 0
+    for cycle, phases in run.updates(start + 32):
+        first, second = signed(phases[1], 12), signed(phases[2], 12)
+        straddles += first * second < 0
+        check(phases[0] == (first + second + 1) >> 1 & 4095,
+              f"update at cycle {cycle}: mean of streams 0 and 1 is {phases[0]}, not of {first} and {second}")
+        check(abs(signed(phases[3], 12)) < 256, f"update at cycle {cycle}: mean of streams 2 and 3 is {phases[3]}")
+    check(straddles >= 20, f"streams 0 and 1 straddle the wrap in only {straddles} updates")
+    check(abs(channel.phase[2]) >= 4 * 360, "stream 2 turns fewer than four times")
+    errors, count = check_decisions(run, 0b1010, start)
+    check(errors < count * 2 // 100, f"{errors} wrong decisions in {count} symbol words")
+
+
+def build_reset_random_start(run):
+    run.idle_noise = True
+    run.start()
+    channel = Channel(run.rng, noise=(5, 5, 5, 5), phase=(10, -30, 50, 80))
+
+    for length in (300, 450, 200):
+        run.random_traffic(length)
+
+        run.reset(2)
+        resumed = run.now
+        run.idle(1)
+        run.symbols(channel, 40)
+        probe = run.status()
+        run.symbols(channel, 160)
+
+        fields = run.answer(probe)
+        check((fields["L"], fields["D"], fields["mod"], fields["commit"]) == (32, 64, 0, 0),
+              f"settings after the reset at {resumed}: {fields}")
+        updates = run.updates(resumed + 3, run.now)
+        check(len(updates) >= 2 and all(phases == [0, 0, 0, 0] for _, phases in updates[:3]),
+              f"updates after the reset at {resumed} are {updates[:3]}")
+        first = run.delivered(resumed + 3)[0][0]
+        check(run.symbol_number(first - 12, resumed) == 15, f"first symbol slot at cycle {first}")
+    run.finish()
+
+
+def build_window_change(run):
+    run.start()
+    channel = Channel(run.rng, qam=0b0011, phase=(8, 25, -12, 33), rate=(0.02, 0, -0.03, 0), noise=(3, 4, 3, 4))
+    run.set_mod(0b0011)
+    answers = []
+
+    run.set_window(8)
+    run.symbols(channel, 200)
+    answers.append((run.set_window(63), 0))
+    run.symbols(channel, 200)
+    answers.append((run.set_window(8), 28))
+    run.symbols(channel, 150)
+    answers.append((run.set_window(63), 0))
+    run.symbols(channel, 10)
+    answers.append((run.set_window(8), 10))
+    run.symbols(channel, 120)
+
+    run.reset(2)
+    run.idle(1)
+    run.set_mod(0b0011)
+    run.symbols(channel, 20)
+    answers.append((run.set_window(63), 0))
+    run.symbols(channel, 25)
+    answers.append((run.set_window(8), 28))
+    run.symbols(channel, 40)
+    answers.append((run.set_window(63), 0))
+    run.symbols(channel, 200)
+    run.finish()
+
+    for cycle, dropped in answers:
+        fields = run.answer(cycle)
+        check(fields["result"] == ACCEPTED and fields["dropped"] == dropped,
+              f"window answer of cycle {cycle}: {fields}, expected {dropped} dropped")
+
+    grow = answers[0][0]
+    gap = [run.out(cycle + 12).dm_valid for cycle, _ in run.sent if grow < cycle][:28]
+    check(not any(gap), "symbol slots after the change from 8 to 63 are not empty")
+
+
+def build_first_output(run):
+    channel = Channel(run.rng, qam=0b0110, phase=(0, 0, 0, 0))
+    run.start()
+    for length in (8, 63, None, 8, 63):
+        run.set_mod(0b0110)
+        if length:
+            run.set_window(length)
+        resumed = run.now
+        first_sent = len(run.sent)
+        run.symbols(channel, (length or 32) + 60)
+        first, symbols = run.delivered(resumed)[0]
+        number = run.symbol_number(first - 12, resumed)
+        check(number == window_centre(length or 32), f"first symbol at L = {length} in the slot of symbol {number}")
+        sent = run.sent[first_sent][1]
+        check(symbols == sent, f"first delivered word {symbols} differs from {sent}")
+        run.reset(3 if length == 63 else 2)
+        run.idle(1)
+    run.finish()
+
+
+def build_setting_edges(run):
+    run.idle_noise = True
+    run.start()
+    channel = Channel(run.rng, qam=0b1001, phase=(-5, 15, 30, 0), noise=(3, 3, 3, 3))
+    run.write_matrix(random_matrix(run.rng))
+    run.commit()
+    expected = []
+
+    def request(word, result):
+        expected.append((run.packet(word), word & 15, result))
+
+    def garbage(word, low_bit):
+        return word | (run.rng.getrandbits(80 - low_bit) << low_bit)
+
+    request(req_status(run.next_tag()), ACCEPTED)
+    for length, result in ((7, OUT_OF_RANGE), (8, ACCEPTED), (0, OUT_OF_RANGE), (127, OUT_OF_RANGE)):
+        request(garbage(req_set_window(length, run.next_tag()), 15), result)
+        run.symbols(channel, 30)
+    for length, result in ((64, OUT_OF_RANGE), (63, ACCEPTED)):
+        request(garbage(req_set_window(length, run.next_tag()), 15), result)
+        run.symbols(channel, 70)
+
+    request(garbage(req_set_decim(16, run.next_tag()), 19), ACCEPTED)
+    run.symbols(channel, 20)
+    request(req_set_decim(15, run.next_tag()), OUT_OF_RANGE)
+    run.symbols(channel, 40)
+    for decimation in (0, 2047):
+        request(req_set_decim(decimation, run.next_tag()), OUT_OF_RANGE)
+    run.symbols(channel, 10)
+    request(garbage(req_set_decim(1023, run.next_tag()), 19), ACCEPTED)
+    boundary_start = run.now
+    run.symbols(channel, 500, gap=0.02)
+    request(req_set_decim(1024, run.next_tag()), OUT_OF_RANGE)
+    run.symbols(channel, 530)
+
+    request(garbage(req_set_mod(0b0110, run.next_tag()), 12), ACCEPTED)
+    channel.qam = 0b0110
+    run.symbols(channel, 40)
+    for opcode in range(6, 16):
+        request(garbage(opcode | (run.next_tag() << 4), 8), UNKNOWN)
+        run.symbols(channel, run.rng.randint(0, 3))
+    request(garbage(req_status(run.next_tag()), 8), ACCEPTED)
+    request(garbage(req_write_coef(2, 1, -2048, run.next_tag()), 28) | run.rng.getrandbits(4) << 12, ACCEPTED)
+    request(garbage(req_commit(run.next_tag()), 8), ACCEPTED)
+    run.symbols(channel, 40)
+    run.finish()
+
+    for cycle, opcode, result in expected:
+        fields = run.answer(cycle)
+        check(fields["opcode"] == opcode and fields["result"] == result,
+              f"answer of cycle {cycle}: {fields}, expected result {result}")
+    updates = run.updates(boundary_start + 32)
+    check(bool(updates) and run.symbol_number(updates[0][0] - 32, boundary_start) == 1022,
+          "the update of the 1023-symbol period is not at symbol 1022")
+
+
+def build_modulation(run):
+    grid = 90.0 * (run.num_phases // 4) / run.num_phases
+    channel = Channel(run.rng, phase=(grid, grid, grid, grid))
+    run.start()
+    changes = []
+
+    def change(bits):
+        changes.append((run.set_mod(bits), channel.qam, bits))
+        channel.qam = bits
+
+    run.set_window(63)
+    run.symbols(channel, 120)
+    change(0b1111)
+    run.symbols(channel, 100)
+    change(0b0101)
+    run.symbols(channel, 80)
+    run.set_window(8)
+    run.symbols(channel, 20)
+    change(0b1010)
+    run.symbols(channel, 30)
+    run.set_window(32)
+    run.symbols(channel, 60)
+    change(0b0000)
+    run.symbols(channel, 60)
+
+    run.set_window(63)
+    run.symbols(channel, 10)
+    change(0b1100)
+    run.symbols(channel, 90)
+    change(0b0011)
+    run.symbols(channel, 5)
+    run.set_window(8)
+    run.symbols(channel, 40)
+    run.set_window(63)
+    run.symbols(channel, 50)
+    change(0b1001)
+    run.symbols(channel, 12)
+    run.set_window(20)
+    run.symbols(channel, 60)
+    run.finish()
+
+    # A later window-length request drops the oldest pending symbols first, so it takes away
+    # old-setting symbols only while some are still pending.
+    windows = {cycle: run.answer(cycle) for cycle, row in enumerate(run.rows)
+               if row.valid and row.kind and row.data & 15 == 2 and cycle + 12 < run.now}
+    for cycle, old, new in changes:
+        pending = run.answer(cycle)["pending"]
+        streams = [s for s in range(4) if ((old ^ new) >> s) & 1]
+        remaining = pending
+        for slot in range(cycle + 13, run.now):
+            out = run.out(slot)
+            if slot - 12 in windows:
+                remaining = max(0, remaining - windows[slot - 12]["dropped"])
+            if not out.dm_valid or out.dm_type:
+                continue
+            symbols = unpack_symbols(int(out.dm_data))
+            bits = old if remaining else new
+            for s in streams:
+                magnitudes = {nearest(abs(v), (64, 128, 192)) for v in symbols[s]}
+                looks_qam = magnitudes != {128}
+                check(looks_qam == bool((bits >> s) & 1),
+                      f"slot {slot}, stream {s}: constellation does not match the pending count of cycle {cycle}")
+            if not remaining:
+                break
+            remaining -= 1
+
+
+def build_packets_gaps(run):
+    run.idle_noise = True
+    run.start()
+    channel = Channel(run.rng, qam=0b0110, phase=(12, -3, 40, 70), rate=(0, 0.02, 0, -0.01), noise=(4, 3, 4, 3))
+    bursts = []
+
+    def burst(*words):
+        cycles = [run.packet(word) for word in words]
+        bursts.append(cycles)
+
+    tag = run.next_tag
+    burst(req_set_mod(0b0110, tag()), req_set_window(12, tag()), req_set_decim(16, tag()))
+    run.symbols(channel, 60, gap=0.3)
+    burst(*[req_write_coef(r, c, run.rng.randint(-2048, 2047), tag()) for r in range(4) for c in range(4)],
+          req_commit(tag()), req_commit(tag()), req_status(tag()))
+    run.symbols(channel, 80, gap=0.3)
+    burst(req_set_window(40, tag()), req_set_window(40, tag()), req_status(tag()))
+    run.symbols(channel, 70, gap=0.2)
+    burst(req_set_mod(0b1111, tag()), req_set_mod(0b0110, tag()), req_set_window(9, tag()),
+          req_set_window(7, tag()), req_set_window(50, tag()))
+    run.symbols(channel, 100, gap=0.4)
+    burst(req_set_decim(20, tag()), req_set_decim(16, tag()), req_write_coef(3, 3, 2047, tag()), req_commit(tag()))
+    run.symbols(channel, 120, gap=0.1)
+
+    for first in (req_set_window(8, tag()), req_set_mod(0b1001, tag()), req_status(tag())):
+        run.reset(2)
+        run.idle(1)
+        channel.qam = 0b1001 if first & 15 == 1 else 0
+        burst(first, req_set_decim(16, tag()), req_commit(tag()))
+        run.symbols(channel, 80, gap=0.25)
+        burst(req_set_window(63, tag()), req_set_window(8, tag()))
+        run.symbols(channel, 60, gap=0.25)
+    run.finish()
+
+    for cycles in bursts:
+        answers = [run.answer(cycle) for cycle in cycles]
+        check([fields["tag"] for fields in answers] == [run.rows[c].data >> 4 & 15 for c in cycles],
+              f"answers of the burst at cycle {cycles[0]} out of order")
+
+
+def build_resets(run):
+    run.idle_noise = True
+    run.start()
+    channel = Channel(run.rng, phase=(20, -20, 5, 60), rate=(0.05, -0.05, 0, 0), noise=(3, 3, 3, 3))
+    ignored, accepted, kept, lost = [], [], [], []
+
+    def setup():
+        run.set_decim(16)
+        run.write_matrix(random_matrix(run.rng))
+        run.commit()
+
+    def after_reset(first_word=None):
+        if first_word is None:
+            ignored.append(run.symbol(channel))
+        else:
+            ignored.append(run.packet(first_word))
+        accepted.append(run.status())
+
+    run.idle(20)
+    run.reset(2)
+    after_reset(req_set_window(8, run.next_tag()))
+    run.idle(20)
+
+    setup()
+    run.symbols(channel, 100)
+    run.reset(2, channel)
+    after_reset(req_set_window(8, run.next_tag()))
+    run.symbols(channel, 60, gap=0.2)
+
+    run.reset(9, channel)
+    after_reset()
+    run.symbols(channel, 50, gap=0.2)
+
+    run.reset(2)
+    run.idle(1)
+    run.reset(2)
+    after_reset(req_set_mod(0b1111, run.next_tag()))
+    run.symbols(channel, 30)
+    run.reset(2)
+    run.idle(1)
+    lost.append(run.status())
+    run.reset(2)
+    after_reset()
+    run.symbols(channel, 40)
+
+    for offset in (1, 5, 9, 10, 11, 12):
+        run.symbols(channel, 20)
+        packet = run.status()
+        run.symbols(channel, offset - 1)
+        (kept if offset >= 10 else lost).append(packet)
+        run.reset(2 + offset % 3)
+        after_reset(req_commit(run.next_tag()))
+        run.symbols(channel, 20, gap=0.1)
+
+    for offset in (28, 29, 30, 31):
+        setup()
+        run.symbols(channel, 15)
+        boundary = run.symbol(channel)
+        run.symbols(channel, offset - 1)
+        run.reset(2)
+        after_reset(req_set_decim(16, run.next_tag()))
+        run.symbols(channel, 30)
+        update = run.out(boundary + 32).fe_valid
+        check(bool(update) == (offset >= 30), f"update of the boundary at cycle {boundary}, reset {offset} later")
+    run.finish()
+
+    for cycle in ignored:
+        check(not run.out(cycle + 12).dm_valid, f"the word of cycle {cycle} after a reset has a slot")
+    for cycle in accepted + kept:
+        run.answer(cycle)
+    for cycle in lost:
+        check(not run.out(cycle + 12).dm_valid, f"the answer of cycle {cycle} survives the reset")
+    for cycle in accepted[:2]:
+        check(run.answer(cycle)["L"] == 32, f"a window request ignored after a reset took effect ({cycle})")
+
+
+def build_quadrant_tie(run):
+    run.start()
+    run.set_mod(0b1111)
+    run.set_window(8)
+    channel = Channel(run.rng, qam=0b1111, phase=(TIE_PHASE,) * 4)
+    start = run.now
+    tie = []
+
+    while len(run.sent) < 1500:
+        for _ in range(run.rng.randint(6, 20)):
+            run.symbol(channel)
+            tie.append(False)
+        for _ in range(run.rng.randint(8, 14)):
+            run.symbol(channel, [run.rng.choice(TIE_POINTS) for _ in range(4)])
+            tie.append(True)
+    run.finish()
+
+    # The window of delivered symbol n ends at symbol n + 3 when L = 8.
+    delivered = [symbols for _, symbols in run.delivered(start)]
+    ordinary, tied = [], []
+    for n in range(4, min(len(delivered), len(tie) - 3)):
+        window = tie[n - 4:n + 4]
+        if not any(window):
+            ordinary.append(n)
+        elif all(window):
+            tied.append(n)
+
+    def decisions(n):
+        return [decide(point, True) for point in delivered[n]]
+
+    def half_quarter_turn(n):
+        cosine = round(1024 * math.cos(math.pi / 4))
+        received = unpack_symbols(run.rows[run.sent[n][0]].data)
+        return [(max(-512, min(511, (i * cosine + q * cosine + 512) >> 10)),
+                 max(-512, min(511, (q * cosine - i * cosine + 512) >> 10))) for i, q in received]
+
+    slipped = [n for n in ordinary if decisions(n) != run.sent[n][1]]
+    check(len(ordinary) >= 300 and not slipped,
+          f"{len(slipped)} of {len(ordinary)} ordinary windows decide wrongly, first at symbol {slipped[:1]}")
+    kept = [n for n in tied if delivered[n] == half_quarter_turn(n)]
+    check(len(tied) >= 100 and len(kept) == len(tied),
+          f"{len(kept)} of {len(tied)} tie windows derotated by exactly 45 degrees in quadrant 0")
+
+
+def build_coefficients_decimation(run):
+    run.start()
+    channel = Channel(run.rng, qam=0b0100, phase=(0, 30, 60, -30), rate=(0.9, -0.7, 0.3, 0), noise=(2, 2, 2, 2))
+    run.set_window(8)
+    run.set_decim(16)
+    probes = []
+
+    def probe(expected):
+        probes.append((run.status(), expected))
+
+    run.write_matrix(random_matrix(run.rng, -2048, 2047))
+    run.symbols(channel, 20)
+    run.commit()
+    probe(1)
+    run.write_coef(0, 0, 2047)
+    run.write_coef(3, 2, -2048)
+    run.commit()
+    probe(1)
+    run.symbols(channel, 12)
+    probe(0)
+    run.symbols(channel, 16)
+
+    run.write_coef(1, 1, 1000)
+    run.symbols(channel, 32)
+    run.commit()
+    run.symbols(channel, 15)
+    run.write_coef(2, 3, -1)
+    probe(1)
+    run.symbols(channel, 1)
+    probe(0)
+    run.symbols(channel, 20)
+
+    run.set_decim(20)
+    run.symbols(channel, 50)
+    run.set_decim(20)
+    run.symbols(channel, 7)
+    run.set_decim(15)
+    run.symbols(channel, 40)
+    run.set_decim(1024)
+    run.symbols(channel, 30)
+    run.write_matrix(random_matrix(run.rng, -2048, 2047))
+    run.commit()
+    run.set_decim(17)
+    run.symbols(channel, 16)
+    run.set_decim(33)
+    run.commit()
+    run.write_coef(0, 3, 777)
+    run.symbols(channel, 200)
+    run.symbols(channel, 120, gap=0.3)
+    run.finish()
+
+    for cycle, expected in probes:
+        check(run.answer(cycle)["commit"] == expected, f"commit pending at cycle {cycle} is not {expected}")
+    check(len(run.updates()) >= 15, "too few mapper updates")
+
+
+def build_extremes(run):
+    run.idle_noise = True
+    run.start()
+    run.set_decim(16)
+    run.write_matrix([[1024 if row == column else 0 for column in range(4)] for row in range(4)])
+    run.commit()
+    channel = Channel(run.rng)
+
+    def send(count, source):
+        for _ in range(count):
+            symbols = [source(s) for s in range(4)]
+            run.sent.append((run.step(valid=1, data=pack_symbols(symbols)), symbols))
+
+    full_scale = lambda s: (run.rng.choice((-512, 511, -511, 510)), run.rng.choice((-512, 511, -1, 0)))
+    uniform = lambda s: (run.rng.randint(-512, 511), run.rng.randint(-512, 511))
+    edges = (0, -1, 1, 127, 128, 129, -128, -129, -127, 64, -64, 63)
+    thresholds = lambda s: (run.rng.choice(edges), run.rng.choice(edges))
+    zero = lambda s: (0, 0)
+
+    run.set_window(63)
+    send(100, full_scale)
+    send(80, zero)
+    send(150, uniform)
+    run.set_window(8)
+    send(150, uniform)
+    send(60, thresholds)
+    run.set_mod(0b1111)
+    send(60, thresholds)
+    run.set_mod(0b0101)
+    send(100, uniform)
+    run.set_window(63)
+    send(70, lambda s: (-512, -512))
+    send(40, lambda s: (511, -512))
+    run.set_window(33)
+    send(150, uniform)
+    run.symbols(channel, 80)
+    run.finish()
+
+    values = {v for _, symbols in run.delivered() for point in symbols for v in point}
+    check(-512 in values and 511 in values, "the derotator never saturates")
+    quadrants = {phases[c] >> 10 for _, phases in run.updates() for c in range(4)}
+    check(quadrants == {0, 1, 2, 3}, f"only quadrants {quadrants} reached")
+
+
+RUNS = [
+    ("workload", 11, build_workload),
+    ("phase_wrap", 12, build_phase_wrap),
+    ("reset_random_start", 13, build_reset_random_start),
+    ("window_change", 14, build_window_change),
+    ("first_output", 15, build_first_output),
+    ("setting_edges", 16, build_setting_edges),
+    ("modulation", 17, build_modulation),
+    ("packets_gaps", 18, build_packets_gaps),
+    ("resets", 19, build_resets),
+    ("quadrant_tie", 20, build_quadrant_tie),
+    ("coefficients_decimation", 21, build_coefficients_decimation),
+    ("extremes", 22, build_extremes),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vector files from the reference model.")
+    parser.add_argument("--num-phases", type=int, default=read_num_phases())
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    args = parser.parse_args()
+
+    names = [name for name, _, _ in RUNS]
+    unknown = set(args.runs) - set(names)
+    if unknown:
+        parser.error(f"unknown runs: {', '.join(sorted(unknown))}")
+
+    CASES.mkdir(parents=True, exist_ok=True)
+    failed = 0
+    print(f"NUM_PHASES = {args.num_phases}")
+    for name, seed, build in RUNS:
+        if args.runs and name not in args.runs:
+            continue
+        run = Run(name, seed, args.num_phases)
+        try:
+            build(run)
+        except CaseError as error:
+            print(f"{name:24} FAILED: {error}")
+            failed += 1
+            continue
+        run.write()
+        slots = sum(1 for row in run.rows if row.out is not None and row.out.dm_valid)
+        updates = sum(1 for row in run.rows if row.out is not None and row.out.fe_valid)
+        print(f"{name:24} {run.now:6} cycles {len(run.sent):6} symbol words {slots:6} slots {updates:4} updates")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
