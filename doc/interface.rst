@@ -313,11 +313,13 @@ Values are those in force after the request.
    * - ``[49]``
      - Commit pending
 
-The pending count tells the demapper where a setting starts on the east bus: after the answer,
-the first ``pending`` delivered symbol words still belong to the old setting (less any that a
-later window-length answer reports as dropped), and the next one is the first symbol of the new
-setting. This matters for a modulation change at L = 63, where the new constellation reaches the
-east bus 31 symbols after its answer.
+The pending count tells the demapper where a setting starts on the east bus. After the answer,
+the first ``pending`` symbols to leave the delay line belong to the old setting, and every later
+one to the new setting. A symbol leaves the delay line when it is delivered, or when a later
+window-length request drops it, and drops always take the oldest pending symbols first. So the
+demapper counts delivered symbol words plus the dropped counts of later answers until it has
+counted ``pending``. This matters for a modulation change at L = 63, where the new
+constellation reaches the east bus 31 symbols after its answer.
 
 Phase corrections
 -----------------
