@@ -299,7 +299,7 @@ Values are those in force after the request.
    * - ``[9:8]``
      - Result: 0 accepted, 1 operand out of range, 2 unknown opcode
    * - ``[15:10]``
-     - Pending: symbols received before the packet that will still be delivered after the answer
+     - Pending: symbols received before the packet that are still pending after the request
    * - ``[21:16]``
      - C
    * - ``[27:22]``

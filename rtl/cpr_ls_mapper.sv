@@ -5,7 +5,7 @@ module cpr_ls_mapper (
   input  logic        scan_en,
 
   input  logic        boundary,                   // cycle t+9
-  input  logic        commit,
+  input  logic        commit,                     // boundary that takes the shadow bank
   input  logic [87:0] unwrapped,                  // stream s at [22s+21:22s]
 
   input  logic        coefficient_write,          // cycle t+9
@@ -51,7 +51,7 @@ module cpr_ls_mapper (
 
   cpr_clock_gate u_active_gate (
     .clk(clk),
-    .enable((boundary & commit) | ~rst_n),
+    .enable(commit | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(active_clk)
   );
@@ -129,12 +129,14 @@ module cpr_ls_mapper (
   end
 
   // PARTIAL PRODUCTS
-  // Split the coefficient into an unsigned low part and a signed high part of six bits each.
-  // Only the low 22 bits of the sum are kept, so the high product needs only 16 bits.
+  // Split the coefficient into two unsigned parts and a signed top part of four bits each, to
+  // keep the multiplier within one cycle. Only the low 22 bits of the sum are kept, so the
+  // shifted products are cut to 18 and 14 bits.
   logic        product_valid;
   logic [3:0]  product_step;
   logic [21:0] product_low;
-  logic [15:0] product_high;
+  logic [17:0] product_middle;
+  logic [13:0] product_high;
   logic        product_clk;
 
   cpr_clock_gate u_product_gate (
@@ -146,8 +148,9 @@ module cpr_ls_mapper (
 
   always_ff @(posedge product_clk) begin
     product_step <= operand_step;
-    product_low <= operand_phase * {16'd0, operand_coefficient[5:0]};
-    product_high <= operand_phase[15:0] * {{10{operand_coefficient[11]}}, operand_coefficient[11:6]};
+    product_low <= operand_phase * {18'd0, operand_coefficient[3:0]};
+    product_middle <= operand_phase[17:0] * {14'd0, operand_coefficient[7:4]};
+    product_high <= operand_phase[13:0] * {{10{operand_coefficient[11]}}, operand_coefficient[11:8]};
   end
 
   // ACCUMULATE
@@ -169,7 +172,7 @@ module cpr_ls_mapper (
 
   always_ff @(posedge sum_clk) begin
     sum_step <= product_step;
-    sum <= sum_base + product_low + {product_high, 6'd0};
+    sum <= sum_base + product_low + {product_middle, 4'd0} + {product_high, 8'd0};
   end
 
   // ROW RESULTS

@@ -15,7 +15,7 @@ module cpr_phase_lane #(
 
   // TEST PHASE CONSTANTS
 
-  // Cosines are listed from k = N down to k = 0, so each row reads as the sines for k = 0 to N.
+  // Cosines from k = N down to k = 0
   function automatic int cosine(input int phases, input int k);
     logic [13*11-1:0] row;
     row = '0;
@@ -34,7 +34,7 @@ module cpr_phase_lane #(
   localparam int C = cosine(NUM_PHASES, PHASE);
   localparam int S = cosine(NUM_PHASES, NUM_PHASES - PHASE);
 
-  // Canonical signed digit of a non-negative constant at one weight (+1, -1 or 0).
+  // Canonical signed digits
   function automatic int digit(input int value, input int position);
     int rest;
     rest = value;
@@ -45,7 +45,7 @@ module cpr_phase_lane #(
     end
   endfunction
 
-  // Constant part of sign * value * (u - 512) when -u is written as ~u - 1023.
+  // Constant terms of the rotation sums
   function automatic int offset(input int value, input int sign);
     offset = 0;
     for (int p = 0; p < 12; p++) begin
@@ -58,13 +58,28 @@ module cpr_phase_lane #(
   localparam logic [20:0] X_OFFSET = 21'(256 + offset(C, 1) + offset(S, 1));
   localparam logic [20:0] Y_OFFSET = 21'(256 + offset(C, 1) + offset(S, -1));
 
+  // VALID PIPELINE
+
+  logic rotation_valid;
+  logic error_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation_valid <= 1'b0;
+      error_valid <= 1'b0;
+    end
+    else begin
+      rotation_valid <= in_valid;
+      error_valid <= rotation_valid;
+    end
+  end
+
   // ROTATION
 
-  // The symbol is taken in offset binary (u = v + 512), so that every partial product is a
-  // positive shifted copy of u or ~u and no row needs sign extension.
+  // The symbol is taken in offset binary (u = v + 512), so every partial product is a positive
+  // shifted copy of u or ~u and no row needs sign extension.
   logic [9:0] u_i;
   logic [9:0] u_q;
-
   logic [9:0] u_i_complement;
   logic [9:0] u_q_complement;
 
@@ -73,6 +88,7 @@ module cpr_phase_lane #(
   assign u_i_complement = ~u_i;
   assign u_q_complement = ~u_q;
 
+  // Partial product rows
   logic [20:0] x_sum;
   logic [20:0] y_sum;
 
@@ -99,8 +115,8 @@ module cpr_phase_lane #(
     end
   end
 
-  logic              rotation_valid;
-  logic              rotation_clk;
+  // Rotation register
+  logic               rotation_clk;
   logic signed [11:0] x;
   logic signed [11:0] y;
 
@@ -118,6 +134,7 @@ module cpr_phase_lane #(
 
   // SLICING AND ERRORS
 
+  // Decision levels
   function automatic logic signed [11:0] level(input logic signed [11:0] value, input logic is_qam);
     if (!is_qam)
       level = value < 0 ? -12'sd256 : 12'sd256;
@@ -131,6 +148,7 @@ module cpr_phase_lane #(
       level = -12'sd384;
   endfunction
 
+  // Errors and magnitudes
   logic signed [11:0] ex;
   logic signed [11:0] ey;
   logic        [11:0] ex_magnitude;
@@ -141,7 +159,7 @@ module cpr_phase_lane #(
   assign ex_magnitude = ex < 0 ? 12'(-ex) : 12'(ex);
   assign ey_magnitude = ey < 0 ? 12'(-ey) : 12'(ey);
 
-  logic       error_valid;
+  // Error register with clamp
   logic       error_clk;
   logic [7:0] ex_low;
   logic [7:0] ey_low;
@@ -162,7 +180,7 @@ module cpr_phase_lane #(
 
   // DISTANCE
 
-  // Folded squarer: the products e_i e_j and e_j e_i are one bit at weight i + j + 1.
+  // Folded squarer rows
   function automatic logic [15:0] square_row(input logic [7:0] value, input int i);
     square_row = '0;
     square_row[2 * i] = value[i];
@@ -178,6 +196,7 @@ module cpr_phase_lane #(
       square_sum = square_sum + 17'(square_row(ex_low, i)) + 17'(square_row(ey_low, i));
   end
 
+  // Saturated distance register
   logic distance_clk;
 
   cpr_clock_gate u_gate_distance (
@@ -188,20 +207,7 @@ module cpr_phase_lane #(
   );
 
   always_ff @(posedge distance_clk) begin
-    distance <= error_large || square_sum[16] ? 16'hffff : square_sum[15:0];
-  end
-
-  // VALID PIPELINE
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rotation_valid <= 1'b0;
-      error_valid <= 1'b0;
-    end
-    else begin
-      rotation_valid <= in_valid;
-      error_valid <= rotation_valid;
-    end
+    distance <= (error_large || square_sum[16]) ? 16'hffff : square_sum[15:0];
   end
 
 endmodule

@@ -1,202 +1,193 @@
-// Minimum of the window sums, quadrant unwrap and turn count of one stream.
+// Selection of the test phase with the smallest window sum and unwrapping of the stream phase.
 module cpr_select_unwrap #(
   parameter int NUM_PHASES = 8
 ) (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       scan_en,
-  input  logic                       valid,
-  input  logic [22*NUM_PHASES-1:0]   sums,
-  output logic [11:0]                phase,
-  output logic [3:0]                 index,
-  output logic [21:0]                unwrapped
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     valid,
+  input  logic [22*NUM_PHASES-1:0] sums,
+  output logic [11:0]              phase,
+  output logic [3:0]               index,
+  output logic [21:0]              unwrapped
 );
-
-  localparam int GROUPS = (NUM_PHASES + 3) / 4;
-  localparam logic [21:0] EMPTY = '1;  // above any sum, 63 * 65535 < 2^22 - 1
-
-  // Phase of each test, round(1024 k / N).
-  function automatic logic [9:0] test_phase(input int phases, input int k);
-    logic [12*10-1:0] row;
-    row = '0;
-    case (phases)
-      6:  row[59:0]  = {10'd853, 10'd683, 10'd512, 10'd341, 10'd171, 10'd0};
-      7:  row[69:0]  = {10'd878, 10'd731, 10'd585, 10'd439, 10'd293, 10'd146, 10'd0};
-      8:  row[79:0]  = {10'd896, 10'd768, 10'd640, 10'd512, 10'd384, 10'd256, 10'd128, 10'd0};
-      9:  row[89:0]  = {10'd910, 10'd796, 10'd683, 10'd569, 10'd455, 10'd341, 10'd228, 10'd114, 10'd0};
-      10: row[99:0]  = {10'd922, 10'd819, 10'd717, 10'd614, 10'd512, 10'd410, 10'd307, 10'd205, 10'd102, 10'd0};
-      11: row[109:0] = {10'd931, 10'd838, 10'd745, 10'd652, 10'd559, 10'd465, 10'd372, 10'd279, 10'd186, 10'd93, 10'd0};
-      12: row[119:0] = {10'd939, 10'd853, 10'd768, 10'd683, 10'd597, 10'd512, 10'd427, 10'd341, 10'd256, 10'd171, 10'd85, 10'd0};
-      default: row = '0;
-    endcase
-    test_phase = row[10 * k +: 10];
-  endfunction
 
   // VALID PIPELINE
 
-  logic valid_group;
-  logic valid_select;
-  logic valid_phase;
+  logic tree_valid;
+  logic loop_valid;
+  logic turn_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_group <= 1'b0;
-      valid_select <= 1'b0;
-      valid_phase <= 1'b0;
-    end else begin
-      valid_group <= valid;
-      valid_select <= valid_group;
-      valid_phase <= valid_select;
+      tree_valid <= 1'b0;
+      loop_valid <= 1'b0;
+      turn_valid <= 1'b0;
+    end
+    else begin
+      tree_valid <= valid;
+      loop_valid <= tree_valid;
+      turn_valid <= loop_valid;
     end
   end
 
-  // FIRST TREE STAGE
+  // FIRST COMPARE STAGE
 
-  // Each group of four is reduced by a two-level tree. The left operand wins on equal sums, so
-  // the smallest index among equal minima is kept.
-  logic [21:0] leaf_sum [4*GROUPS];
-  logic [21:0] group_sum [GROUPS];
-  logic [3:0]  group_index [GROUPS];
+  // All pairs of a group are compared at once to keep one comparator on the path. A later sum
+  // knocks out an earlier one only if it is strictly smaller, so only the leftmost minimum is left.
+  function automatic logic [3:0] leftmost_minimum(input logic [4*22-1:0] group);
+    leftmost_minimum = '1;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (group[22*j +: 22] < group[22*i +: 22])
+          leftmost_minimum[i] = 1'b0;
+        else
+          leftmost_minimum[j] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Unused leaves hold the largest 22-bit value, which is above every window sum, so they never win.
+  logic [16*22-1:0] leaves;
 
   always_comb begin
-    for (int k = 0; k < 4 * GROUPS; k++)
-      leaf_sum[k] = k < NUM_PHASES ? sums[22*k +: 22] : EMPTY;
+    leaves = '1;
+    leaves[22*NUM_PHASES-1:0] = sums;
   end
 
-  logic group_clk;
+  // Group winners
+  logic [3:0]  group_winner [4];
+  logic [21:0] group_sum [4];
+  logic [3:0]  group_index [4];
 
-  cpr_clock_gate u_gate_group (
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_winner[g] = leftmost_minimum(leaves[88*g +: 88]);
+      group_sum[g] = '0;
+      group_index[g] = '0;
+      for (int n = 0; n < 4; n++) begin
+        group_sum[g] = group_sum[g] | ({22{group_winner[g][n]}} & leaves[88*g+22*n +: 22]);
+        group_index[g] = group_index[g] | ({4{group_winner[g][n]}} & 4'(4*g+n));
+      end
+    end
+  end
+
+  // Candidate register
+  logic             tree_clk;
+  logic [4*22-1:0]  candidate_sum;
+  logic [3:0]       candidate_index [4];
+
+  cpr_clock_gate u_gate_tree (
     .clk(clk),
     .enable(valid),
     .test_enable(scan_en),
-    .gated_clk(group_clk)
+    .gated_clk(tree_clk)
   );
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic        low_pick;
-    logic        high_pick;
-    logic [21:0] low_sum;
-    logic [21:0] high_sum;
-    logic        final_pick;
-
-    assign low_pick = leaf_sum[4*g+1] < leaf_sum[4*g];
-    assign high_pick = leaf_sum[4*g+3] < leaf_sum[4*g+2];
-    assign low_sum = low_pick ? leaf_sum[4*g+1] : leaf_sum[4*g];
-    assign high_sum = high_pick ? leaf_sum[4*g+3] : leaf_sum[4*g+2];
-    assign final_pick = high_sum < low_sum;
-
-    always_ff @(posedge group_clk) begin
-      group_sum[g] <= final_pick ? high_sum : low_sum;
-      group_index[g] <= final_pick ? 4'(4*g + 2 + int'(high_pick)) : 4'(4*g + int'(low_pick));
+  always_ff @(posedge tree_clk) begin
+    for (int g = 0; g < 4; g++) begin
+      candidate_sum[22*g +: 22] <= group_sum[g];
+      candidate_index[g] <= group_index[g];
     end
   end
 
-  // SECOND TREE STAGE
+  // SECOND COMPARE STAGE
 
-  logic [21:0] pair_sum;
-  logic [3:0]  pair_index;
-  logic [3:0]  best_index;
-  logic [9:0]  best_phase;
+  logic [3:0] candidate_winner;
+  logic [3:0] best_index;
+  logic [3:0] selected;
 
   always_comb begin
-    pair_sum = group_sum[0];
-    pair_index = group_index[0];
-    if (GROUPS > 1 && group_sum[GROUPS > 1 ? 1 : 0] < group_sum[0]) begin
-      pair_sum = group_sum[GROUPS > 1 ? 1 : 0];
-      pair_index = group_index[GROUPS > 1 ? 1 : 0];
-    end
-    best_index = pair_index;
-    if (GROUPS > 2 && group_sum[GROUPS > 2 ? 2 : 0] < pair_sum)
-      best_index = group_index[GROUPS > 2 ? 2 : 0];
+    candidate_winner = leftmost_minimum(candidate_sum);
+    best_index = '0;
+    for (int g = 0; g < 4; g++)
+      best_index = best_index | ({4{candidate_winner[g]}} & candidate_index[g]);
   end
 
-  assign best_phase = test_phase(NUM_PHASES, int'(best_index));
-
-  logic       select_clk;
-  logic [3:0] selected_index;
-  logic [9:0] selected_phase;
-
-  cpr_clock_gate u_gate_select (
-    .clk(clk),
-    .enable(valid_group),
-    .test_enable(scan_en),
-    .gated_clk(select_clk)
-  );
-
-  always_ff @(posedge select_clk) begin
-    selected_index <= best_index;
-    selected_phase <= best_phase;
+  // Selected index register
+  always_ff @(posedge clk) begin
+    selected <= best_index;
   end
 
   // UNWRAP LOOP
 
-  // One cycle per symbol: the remainder of the new phase is the selected test phase, and the
-  // quadrant steps by one when that is more than half a quarter turn away. Exactly half a
-  // quarter turn keeps the quadrant.
-  logic signed [10:0] delta;
-  logic [1:0]         quadrant;
-  logic               carry;
-  logic               borrow;
-  logic               phase_clk;
+  // Test phases, round(1024 k / N)
+  logic [9:0] test_phase [16];
 
-  assign delta = $signed({1'b0, selected_phase}) - $signed({1'b0, phase[9:0]});
-
-  always_comb begin
-    quadrant = phase[11:10];
-    if (delta > 11'sd512)
-      quadrant = phase[11:10] - 2'd1;
-    else if (delta < -11'sd512)
-      quadrant = phase[11:10] + 2'd1;
+  for (genvar k = 0; k < 16; k++) begin : g_test_phase
+    if (k < NUM_PHASES) begin : g_phase
+      assign test_phase[k] = 10'((2048 * k + NUM_PHASES) / (2 * NUM_PHASES));
+    end
+    else begin : g_pad
+      assign test_phase[k] = '0;
+    end
   end
 
-  assign carry = phase[11:10] == 2'd3 && quadrant == 2'd0;
-  assign borrow = phase[11:10] == 2'd0 && quadrant == 2'd3;
+  // Nearest quadrant
+  logic [1:0]         quadrant;
+  logic [9:0]         a;
+  logic signed [10:0] delta;
+  logic               step_down;
+  logic               step_up;
+  logic [1:0]         quadrant_next;
 
-  cpr_clock_gate u_gate_phase (
+  assign quadrant = phase[11:10];
+  assign a = test_phase[selected];
+  assign delta = $signed({1'b0, a}) - $signed({1'b0, phase[9:0]});
+  assign step_down = delta > 11'sd512;
+  assign step_up = delta < -11'sd512;
+
+  always_comb begin
+    quadrant_next = quadrant;
+    if (step_down)
+      quadrant_next = quadrant - 2'd1;
+    else if (step_up)
+      quadrant_next = quadrant + 2'd1;
+  end
+
+  // Loop register
+  logic loop_clk;
+  logic turn_up;
+  logic turn_down;
+
+  cpr_clock_gate u_gate_loop (
     .clk(clk),
-    .enable(valid_select | ~rst_n),
+    .enable(loop_valid || !rst_n),
     .test_enable(scan_en),
-    .gated_clk(phase_clk)
+    .gated_clk(loop_clk)
   );
 
-  logic phase_carry;
-  logic phase_borrow;
-
-  always_ff @(posedge phase_clk) begin
-    if (!rst_n) begin
+  always_ff @(posedge loop_clk) begin
+    index <= selected;
+    turn_up <= step_up && quadrant == 2'd3;
+    turn_down <= step_down && quadrant == 2'd0;
+    if (!rst_n)
       phase <= '0;
-      index <= '0;
-      phase_carry <= 1'b0;
-      phase_borrow <= 1'b0;
-    end else begin
-      phase <= {quadrant, selected_phase};
-      index <= selected_index;
-      phase_carry <= carry;
-      phase_borrow <= borrow;
-    end
+    else
+      phase <= {quadrant_next, a};
   end
 
   // TURN COUNT
 
-  logic       turn_clk;
-  logic [9:0] turns;
+  logic        turn_clk;
+  logic [9:0]  turns;
   logic [11:0] phase_delayed;
 
   cpr_clock_gate u_gate_turn (
     .clk(clk),
-    .enable(valid_phase | ~rst_n),
+    .enable(turn_valid || !rst_n),
     .test_enable(scan_en),
     .gated_clk(turn_clk)
   );
 
   always_ff @(posedge turn_clk) begin
-    if (!rst_n) begin
+    phase_delayed <= phase;
+    if (!rst_n)
       turns <= '0;
-      phase_delayed <= '0;
-    end else begin
-      turns <= turns + 10'(phase_carry) - 10'(phase_borrow);
-      phase_delayed <= phase;
-    end
+    else if (turn_up)
+      turns <= turns + 10'd1;
+    else if (turn_down)
+      turns <= turns - 10'd1;
   end
 
   assign unwrapped = {turns, phase_delayed};

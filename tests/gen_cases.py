@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
+import itertools
 import math
 import random
 import re
 import sys
+from collections import deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.cpr_model import (CprModel, pack_symbols, req_commit, req_set_decim, req_set_mod,  # noqa: E402
-                             req_set_window, req_status, req_write_coef)
+from model.cpr_model import (CprModel, constants, derotate, distances, pack_symbols, req_commit,  # noqa: E402
+                             req_set_decim, req_set_mod, req_set_window, req_status, req_write_coef,
+                             unwrap)
 
 CASES = ROOT / "tests" / "cases"
 MAX_CYCLES = 32768                       # depth of the vector array in the bench
@@ -18,8 +22,6 @@ DRAIN_CYCLES = 40                        # covers the 12-cycle slot and the 32-c
 
 QPSK_LEVELS = (-128, 128)
 QAM16_LEVELS = (-192, -64, 64, 192)
-TIE_POINTS = ((192, 64), (-64, 192), (-192, -64), (64, -192))
-TIE_PHASE = 5                            # degrees
 
 STATUS_FIELDS = {
     "opcode": (0, 4), "tag": (4, 4), "result": (8, 2), "pending": (10, 6), "C": (16, 6),
@@ -56,6 +58,204 @@ def decide(point, qam):
     return (nearest(point[0], levels), nearest(point[1], levels))
 
 
+def slicer_level(value, qam):
+    if not qam:
+        return 256 if value >= 0 else -256
+    return 384 if value >= 256 else 128 if value >= 0 else -128 if value >= -256 else -384
+
+
+def lane_distances(point, qam, table):
+    i, q = point
+    result = []
+    for cosine, sine, _ in table:
+        x = (i * cosine + q * sine + 256) >> 9
+        y = (q * cosine - i * sine + 256) >> 9
+        result.append(min((x - slicer_level(x, qam)) ** 2 + (y - slicer_level(y, qam)) ** 2, 65535))
+    return result
+
+
+def axis_solutions(cosine, sine, axis, target, free):
+    """Points whose rotated axis value (x for axis 0, y for axis 1) equals target."""
+    low, high = target * 512 - 256, target * 512 + 255
+    if axis == 0:
+        offset = free * sine
+        first, last = -((offset - low) // cosine), (high - offset) // cosine
+        return [(i, free) for i in range(max(first, -512), min(last, 511) + 1)]
+    offset = -free * sine
+    first, last = -((offset - low) // cosine), (high - offset) // cosine
+    return [(free, q) for q in range(max(first, -512), min(last, 511) + 1)]
+
+
+def margin_pair(rng, table, qam, lane, first_points, seconds, margin, tries=40):
+    """A first symbol from first_points, with an unsaturated distance in lane, and a second one
+    from seconds whose summed distances select lane by less than margin."""
+    for first in first_points:
+        first_distances = lane_distances(first, qam, table)
+        if first_distances[lane] >= 65535 or first_distances[lane] - min(first_distances) > 16384:
+            continue
+        for second, second_distances in rng.sample(seconds, tries):
+            sums = [a + b for a, b in zip(first_distances, second_distances)]
+            ranked = sorted(sums)
+            if sums.index(ranked[0]) == lane and ranked[1] - ranked[0] < margin:
+                return first, second
+    return None
+
+
+def rotated(point, lane, axis, table):
+    """Axis value of a point in the rotation of lane, before the shift by 9."""
+    cosine, sine, _ = table[lane]
+    i, q = point
+    return (i * cosine + q * sine + 256) if axis == 0 else (q * cosine - i * sine + 256)
+
+
+def nudged_distance(point, lane, axis, step, qam, table):
+    """Distance of lane with one rotated axis value moved by step."""
+    x, y = ((rotated(point, lane, a, table) >> 9) for a in (0, 1))
+    x, y = (x + step, y) if axis == 0 else (x, y + step)
+    return min((x - slicer_level(x, qam)) ** 2 + (y - slicer_level(y, qam)) ** 2, 65535)
+
+
+class PairFinder:
+    """A pool of symbols near the constellation at random angles and anywhere, sorted for each
+    lane pair by how much more the loser lane adds than the winner lane."""
+
+    def __init__(self, rng, table, qam):
+        size = 600 * len(table)
+        levels = QAM16_LEVELS if qam else QPSK_LEVELS
+        points = [(rng.randint(-512, 511), rng.randint(-512, 511)) for _ in range(size)]
+        for _ in range(size):
+            x, y = turn((rng.choice(levels), rng.choice(levels)), rng.uniform(0, 90))
+            points.append(tuple(max(-512, min(511, round(v + rng.gauss(0, 15)))) for v in (x, y)))
+        self.pool = [(point, lane_distances(point, qam, table)) for point in points]
+        rng.shuffle(self.pool)
+        self.sorted = {}
+
+    def second(self, first_distances, winner, loser, low, high, accept):
+        """A second symbol whose sums with the first put loser behind winner by low to high and
+        every other lane behind winner."""
+        key = (winner, loser)
+        if key not in self.sorted:
+            entries = sorted(((d[loser] - d[winner], point, d) for point, d in self.pool), key=lambda e: e[0])
+            self.sorted[key] = ([difference for difference, _, _ in entries], entries)
+        differences, entries = self.sorted[key]
+        offset = first_distances[loser] - first_distances[winner]
+        first = bisect.bisect_left(differences, low - offset)
+        last = bisect.bisect_right(differences, high - offset)
+        for _, point, second_distances in entries[first:last]:
+            sums = [a + b for a, b in zip(first_distances, second_distances)]
+            if all(total > sums[winner] for lane, total in enumerate(sums) if lane not in key) \
+                    and accept(point, second_distances):
+                return point
+        return None
+
+    def pair(self, winner, loser, low, high, accept_first, accept_second):
+        for first, first_distances in self.pool:
+            if accept_first(first, first_distances):
+                second = self.second(first_distances, winner, loser, low, high, accept_second)
+                if second:
+                    return first, second
+        return None
+
+
+def near_tie_probes(table, finder):
+    """Equal sums for every lane pair, and sums one or two apart with the low bits of the two
+    distances set so that a low bit stuck at 0 or 1 in either lane changes the selection.
+    Returns the pairs and what they show: ties of two lanes and stuck low bits of one."""
+    # (winner, loser, margin, low bit of a lane's distance in both symbols, what it shows)
+    cases = []
+    for a, b in itertools.combinations(range(len(table)), 2):
+        cases += [(a, b, 0, {}, [("tie", a, b)]),
+                  (a, b, 1, {b: 1}, [(b, 0)]),
+                  (b, a, 2, {a: 1, b: 0}, [(a, 0), (b, 1)]),
+                  (a, b, 1, {a: 0}, [(a, 1)])]
+
+    # A lane without a sine term has even rotated values, so its distances are never odd. Cases
+    # that would need an odd one, or an odd margin between two sums of known parity, are skipped.
+    even_lanes = {lane for lane, (_, sine, _) in enumerate(table) if not sine}
+    probes, shown = [], set()
+    for winner, loser, margin, bits, shows in cases:
+        known = set(bits) | even_lanes
+        if any(bits.get(lane) for lane in even_lanes) or (margin % 2 and {winner, loser} <= known):
+            continue
+
+        def accept(point, distances):
+            return distances[winner] < 65535 and distances[loser] < 65535 and \
+                all(distances[lane] % 2 == bit for lane, bit in bits.items())
+
+        pair = finder.pair(winner, loser, margin, margin, accept, accept)
+        if pair:
+            probes.append(pair)
+            shown.update(shows)
+
+    lanes = range(len(table))
+    wanted = {("tie", a, b) for a, b in itertools.combinations(lanes, 2)}
+    wanted |= {(lane, 0) for lane in lanes if lane not in even_lanes} | {(lane, 1) for lane in lanes}
+    return probes, sorted(wanted - shown, key=str)
+
+
+def rounding_probes(table, qam, finder):
+    """First symbols whose rotated value in one lane and axis lies within four of a rounding
+    step, paired so that moving that value by one LSB changes the selection. Lanes without a
+    sine term round nothing and are left out."""
+    lanes = range(len(table))
+
+    def clear(lane):
+        return lambda point, _: all(4 <= rotated(point, lane, axis, table) & 511 <= 507 for axis in (0, 1))
+
+    def edge_pair(lane, axis, step):
+        for first, first_distances in finder.pool:
+            residue = rotated(first, lane, axis, table) & 511
+            if first_distances[lane] >= 65535 or not (residue <= 3 if step < 0 else residue >= 508):
+                continue
+            change = nudged_distance(first, lane, axis, step, qam, table) - first_distances[lane]
+            if change > 1:
+                pairs = [(lane, loser) for loser in lanes if loser != lane]
+            elif change < -1:
+                pairs = [(winner, lane) for winner in lanes if winner != lane]
+            else:
+                continue
+            for winner, loser in pairs:
+                second = finder.second(first_distances, winner, loser, 1, abs(change) - 1, clear(lane))
+                if second:
+                    return first, second
+        return None
+
+    probes, missing = [], []
+    for lane, axis, step in itertools.product(lanes, (0, 1), (-1, 1)):
+        if not table[lane][1]:
+            continue
+        pair = edge_pair(lane, axis, step)
+        if pair:
+            probes.append(pair)
+        else:
+            missing.append((lane, axis, step))
+    return probes, missing
+
+
+def selection_probes(rng, table, qam):
+    # QPSK gets no threshold probes, because a point near its only threshold saturates the
+    # distance of that phase and cannot be selected by a small margin.
+    def somewhere(limit):
+        return (rng.randint(-limit, limit - 1), rng.randint(-limit, limit - 1))
+
+    seconds = [(point, lane_distances(point, qam, table)) for point in (somewhere(512) for _ in range(2000))]
+    targets = [t + offset for t in (-256, 0, 256) for offset in (-2, -1, 1, 2)] if qam else []
+    probes = []
+    for lane, (cosine, sine, _) in enumerate(table):
+        for axis in (0, 1):
+            for target in targets:
+                free_values = rng.sample(range(-512, 512), 1024)
+                line = (point for free in free_values for point in axis_solutions(cosine, sine, axis, target, free))
+                probes.append(margin_pair(rng, table, qam, lane, line, seconds, 400))
+        for _ in range(12):
+            nearby = (somewhere(300) for _ in range(200))
+            probes.append(margin_pair(rng, table, qam, lane, nearby, seconds, 32))
+    finder = PairFinder(rng, table, qam)
+    ties, missing_ties = near_tie_probes(table, finder)
+    edges, missing_edges = rounding_probes(table, qam, finder)
+    return [probe for probe in probes if probe], ties + edges, missing_ties, missing_edges
+
+
 def window_centre(length):
     return (length - 1) // 2
 
@@ -66,7 +266,7 @@ def read_num_phases():
         found = re.search(r"parameter\b[^;=]*\bNUM_PHASES\s*=\s*(\d+)", source.read_text())
         if found:
             return int(found.group(1))
-    return 8
+    return None
 
 
 class Channel:
@@ -317,16 +517,18 @@ def build_phase_wrap(run):
     run.write_matrix([[512, 512, 0, 0],
                       [1024, 0, 0, 0],
                       [0, 1024, 0, 0],
-                      [0, 0, 512, 512]])
+                      [0, 0, 1, 1]])
     run.commit()
 
-    # Streams 2 and 3 turn at equal and opposite rates, so their mean stays near zero only
-    # when the turn counts are right.
+    # Streams 2 and 3 turn at equal and opposite rates and reverse halfway, so their sum stays
+    # near zero only when both turn counts step right in both directions.
     channel = Channel(run.rng, qam=0b1010, rate=(0, 0, 360 / 320, -360 / 320), noise=(3, 2, 3, 2))
     start = run.now
     for number in range(1600):
         swing = 20 * math.sin(2 * math.pi * number / 800)
         channel.phase[0], channel.phase[1] = swing, -swing
+        if number == 800:
+            channel.rate[2], channel.rate[3] = channel.rate[3], channel.rate[2]
         run.symbol(channel)
     run.finish()
 
@@ -336,9 +538,9 @@ def build_phase_wrap(run):
         straddles += first * second < 0
         check(phases[0] == (first + second + 1) >> 1 & 4095,
               f"update at cycle {cycle}: mean of streams 0 and 1 is {phases[0]}, not of {first} and {second}")
-        check(abs(signed(phases[3], 12)) < 256, f"update at cycle {cycle}: mean of streams 2 and 3 is {phases[3]}")
+        check(abs(signed(phases[3], 12)) <= 1, f"update at cycle {cycle}: sum of streams 2 and 3 is {phases[3]}")
     check(straddles >= 20, f"streams 0 and 1 straddle the wrap in only {straddles} updates")
-    check(abs(channel.phase[2]) >= 4 * 360, "stream 2 turns fewer than four times")
+    check(abs(channel.rate[2]) * 800 >= 2 * 360, "stream 2 turns fewer than twice each way")
     errors, count = check_decisions(run, 0b1010, start)
     check(errors < count * 2 // 100, f"{errors} wrong decisions in {count} symbol words")
 
@@ -349,6 +551,12 @@ def build_reset_random_start(run):
     channel = Channel(run.rng, noise=(5, 5, 5, 5), phase=(10, -30, 50, 80))
 
     for length in (300, 450, 200):
+        run.set_decim(16)
+        run.write_matrix(random_matrix(run.rng))
+        run.commit()
+        run.symbols(channel, 20)
+        run.write_matrix(random_matrix(run.rng))
+        run.commit()
         run.random_traffic(length)
 
         run.reset(2)
@@ -356,14 +564,16 @@ def build_reset_random_start(run):
         run.idle(1)
         run.symbols(channel, 40)
         probe = run.status()
-        run.symbols(channel, 160)
+        run.symbols(channel, 30)
+        run.commit()
+        run.symbols(channel, 130)
 
         fields = run.answer(probe)
         check((fields["L"], fields["D"], fields["mod"], fields["commit"]) == (32, 64, 0, 0),
               f"settings after the reset at {resumed}: {fields}")
         updates = run.updates(resumed + 3, run.now)
-        check(len(updates) >= 2 and all(phases == [0, 0, 0, 0] for _, phases in updates[:3]),
-              f"updates after the reset at {resumed} are {updates[:3]}")
+        check(len(updates) >= 2 and all(phases == [0, 0, 0, 0] for _, phases in updates),
+              f"updates after the reset at {resumed} are {updates}")
         first = run.delivered(resumed + 3)[0][0]
         check(run.symbol_number(first - 12, resumed) == 15, f"first symbol slot at cycle {first}")
     run.finish()
@@ -523,20 +733,46 @@ def build_modulation(run):
     run.symbols(channel, 12)
     run.set_window(20)
     run.symbols(channel, 60)
+
+    # Drops smaller than, equal to and larger than the old symbols still pending
+    run.set_window(63)
+    run.symbols(channel, 40)
+    change(0b0110)
+    run.symbols(channel, 5)
+    run.set_window(40)
+    run.symbols(channel, 6)
+    run.set_window(16)
+    run.symbols(channel, 30)
+    run.set_window(63)
+    run.symbols(channel, 40)
+    change(0b1111)
+    run.symbols(channel, 3)
+    run.set_window(8)
+    run.symbols(channel, 20)
+    run.set_window(63)
+    run.symbols(channel, 40)
+    change(0b0000)
+    run.set_window(20)
+    run.symbols(channel, 40)
     run.finish()
 
-    # A later window-length request drops the oldest pending symbols first, so it takes away
-    # old-setting symbols only while some are still pending.
+    # Every symbol that leaves the delay line after an answer, delivered or dropped, counts
+    # against its pending count, and drops take the oldest first. The symbols delivered after
+    # that count, up to the answer of the next change, must carry the new setting.
     windows = {cycle: run.answer(cycle) for cycle, row in enumerate(run.rows)
                if row.valid and row.kind and row.data & 15 == 2 and cycle + 12 < run.now}
-    for cycle, old, new in changes:
-        pending = run.answer(cycle)["pending"]
+    partial = exact = 0
+    for index, (cycle, old, new) in enumerate(changes):
+        stop = changes[index + 1][0] + 13 if index + 1 < len(changes) else run.now
+        remaining = run.answer(cycle)["pending"]
         streams = [s for s in range(4) if ((old ^ new) >> s) & 1]
-        remaining = pending
-        for slot in range(cycle + 13, run.now):
-            out = run.out(slot)
+        for slot in range(cycle + 13, stop):
             if slot - 12 in windows:
-                remaining = max(0, remaining - windows[slot - 12]["dropped"])
+                dropped = windows[slot - 12]["dropped"]
+                partial += 0 < dropped < remaining
+                exact += 0 < dropped == remaining
+                remaining = max(0, remaining - dropped)
+            out = run.out(slot)
             if not out.dm_valid or out.dm_type:
                 continue
             symbols = unpack_symbols(int(out.dm_data))
@@ -546,9 +782,9 @@ def build_modulation(run):
                 looks_qam = magnitudes != {128}
                 check(looks_qam == bool((bits >> s) & 1),
                       f"slot {slot}, stream {s}: constellation does not match the pending count of cycle {cycle}")
-            if not remaining:
-                break
-            remaining -= 1
+            remaining = max(0, remaining - 1)
+        check(remaining == 0, f"the old setting of cycle {cycle} is still pending at the end")
+    check(partial >= 1 and exact >= 1, f"{partial} drops inside and {exact} at the end of the old symbols")
 
 
 def build_packets_gaps(run):
@@ -667,48 +903,127 @@ def build_resets(run):
         check(run.answer(cycle)["L"] == 32, f"a window request ignored after a reset took effect ({cycle})")
 
 
+def unwrap_edges(num_phases):
+    """Base lane and the two lanes above it whose phase differences are the largest one that
+    keeps the quadrant and the smallest one that steps it."""
+    phases = [phase for _, _, phase in constants(num_phases)]
+    differences = [high - low for low in phases for high in phases if high > low]
+    keep = max(d for d in differences if d <= 512)
+    step = min(d for d in differences if d > 512)
+    for base in sorted(range(num_phases), key=lambda k: k == 0):
+        if phases[base] + keep in phases and phases[base] + step in phases:
+            return base, phases.index(phases[base] + keep), phases.index(phases[base] + step)
+    return None
+
+
 def build_quadrant_tie(run):
+    lanes = unwrap_edges(run.num_phases)
+    check(lanes is not None, f"no test phase has both unwrap edges above it at NUM_PHASES = {run.num_phases}")
+    base, keep, step = lanes
+    table = constants(run.num_phases)
+    degrees = 90 / run.num_phases
+    home = table[base][2]
+    edge = {keep: table[keep][2] - home, step: table[step][2] - home}
+
+    # The transmitter turns by less than half a quarter turn either way, so the unwrap must land
+    # on the quadrant that decides the excursion symbols right.
+    transmitted = {keep: keep * degrees, step: step * degrees - 90}
+    unwrapped = {keep: table[keep][2], step: 3 * 1024 + table[step][2]}
+
     run.start()
     run.set_mod(0b1111)
     run.set_window(8)
-    channel = Channel(run.rng, qam=0b1111, phase=(TIE_PHASE,) * 4)
+    run.set_decim(16)
+    run.write_matrix([[1 if column == row else 1024 if column == (row + 1) % 4 else 0 for column in range(4)]
+                      for row in range(4)])
+    run.commit()
+    channel = Channel(run.rng, qam=0b1111, phase=(base * degrees,) * 4, noise=(2, 2, 2, 2))
     start = run.now
-    tie = []
+    targets_of = []
 
-    while len(run.sent) < 1500:
-        for _ in range(run.rng.randint(6, 20)):
-            run.symbol(channel)
-            tie.append(False)
-        for _ in range(run.rng.randint(8, 14)):
-            run.symbol(channel, [run.rng.choice(TIE_POINTS) for _ in range(4)])
-            tie.append(True)
+    def transmit(stream, phases):
+        points = [channel.pick(stream) for _ in phases]
+        received = []
+        for point, phase in zip(points, phases):
+            x, y = turn(point, phase)
+            received.append(tuple(max(-512, min(511, round(v + run.rng.gauss(0, 2)))) for v in (x, y)))
+        return received, points
+
+    # The stream's own window of eight, replayed with the model's arithmetic
+    def phase_path(stream, received):
+        earlier = [unpack_symbols(run.rows[cycle].data)[stream] for cycle, _ in run.sent[-7:]]
+        window = deque((distances(i, q, 1, table) for i, q in earlier), maxlen=8)
+        phase, turns = run.model.phases[stream], run.model.turns[stream]
+        path = [phase]
+        for i, q in received:
+            window.append(distances(i, q, 1, table))
+            sums = [sum(column) for column in zip(*window)]
+            phase, turns = unwrap(phase, turns, table[sums.index(min(sums))][2])
+            if path[-1] != phase:
+                path.append(phase)
+        return path
+
+    for _ in range(30):
+        run.symbol(channel)
+        targets_of.append(None)
+
+    # Each stream's excursion is drawn together with the ordinary stretch behind it and kept
+    # only if the stream jumps straight to its target and straight back. Mixed windows can
+    # otherwise pass through a lane in between, and the jump would no longer sit at the edge.
+    excursions = []
+    while len(run.sent) < 1450:
+        targets = [run.rng.choice((keep, step)) for _ in range(4)]
+        length = run.rng.randint(8, 14)
+        rest = run.rng.randint(16, 30)
+        phases = [[transmitted[target]] * length + [base * degrees] * rest for target in targets]
+        streams = []
+        for s in range(4):
+            for _ in range(1000):
+                received, points = transmit(s, phases[s])
+                if phase_path(s, received) == [home, unwrapped[targets[s]], home]:
+                    break
+            else:
+                raise CaseError(f"no straight excursion by {edge[targets[s]]} in 1000 draws")
+            streams.append((received, points))
+        excursions.append(targets)
+        for number in range(len(phases[0])):
+            symbols = [streams[s][0][number] for s in range(4)]
+            points = [streams[s][1][number] for s in range(4)]
+            run.sent.append((run.step(valid=1, data=pack_symbols(symbols)), points))
+            targets_of.append(targets if number < length else None)
     run.finish()
+
+    for jump in (keep, step):
+        count = min(sum(targets[s] == jump for targets in excursions) for s in range(4))
+        check(count >= 12, f"only {count} excursions by {edge[jump]} in some stream")
 
     # The window of delivered symbol n ends at symbol n + 3 when L = 8.
     delivered = [symbols for _, symbols in run.delivered(start)]
-    ordinary, tied = [], []
-    for n in range(4, min(len(delivered), len(tie) - 3)):
-        window = tie[n - 4:n + 4]
+    ordinary, excursion = [], []
+    for n in range(4, min(len(delivered), len(targets_of) - 3)):
+        window = targets_of[n - 4:n + 4]
         if not any(window):
             ordinary.append(n)
-        elif all(window):
-            tied.append(n)
+        elif all(targets == window[0] for targets in window):
+            excursion.append(n)
 
-    def decisions(n):
-        return [decide(point, True) for point in delivered[n]]
+    def rule_quadrant(delta):
+        return 3 if delta > 512 else 1 if delta < -512 else 0
 
-    def half_quarter_turn(n):
-        cosine = round(1024 * math.cos(math.pi / 4))
+    def expected(n):
         received = unpack_symbols(run.rows[run.sent[n][0]].data)
-        return [(max(-512, min(511, (i * cosine + q * cosine + 512) >> 10)),
-                 max(-512, min(511, (q * cosine - i * cosine + 512) >> 10))) for i, q in received]
+        result = []
+        for (i, q), target in zip(received, targets_of[n]):
+            cosine, sine, _ = table[target]
+            result.append(derotate(i, q, rule_quadrant(edge[target]), cosine, sine))
+        return result
 
-    slipped = [n for n in ordinary if decisions(n) != run.sent[n][1]]
-    check(len(ordinary) >= 300 and not slipped,
-          f"{len(slipped)} of {len(ordinary)} ordinary windows decide wrongly, first at symbol {slipped[:1]}")
-    kept = [n for n in tied if delivered[n] == half_quarter_turn(n)]
-    check(len(tied) >= 100 and len(kept) == len(tied),
-          f"{len(kept)} of {len(tied)} tie windows derotated by exactly 45 degrees in quadrant 0")
+    slipped = [n for n in ordinary + excursion if [decide(point, True) for point in delivered[n]] != run.sent[n][1]]
+    check(len(ordinary) >= 500 and not slipped,
+          f"{len(slipped)} of {len(ordinary) + len(excursion)} windows decide wrongly, first at symbol {slipped[:1]}")
+    wrong = [n for n in excursion if delivered[n] != expected(n)]
+    check(len(excursion) >= 100 and not wrong,
+          f"{len(wrong)} of {len(excursion)} excursion windows not derotated in the quadrant of the unwrap rule")
 
 
 def build_coefficients_decimation(run):
@@ -771,7 +1086,7 @@ def build_extremes(run):
     run.idle_noise = True
     run.start()
     run.set_decim(16)
-    run.write_matrix([[1024 if row == column else 0 for column in range(4)] for row in range(4)])
+    run.write_matrix([[1 if row == column else 0 for column in range(4)] for row in range(4)])
     run.commit()
     channel = Channel(run.rng)
 
@@ -802,13 +1117,39 @@ def build_extremes(run):
     send(40, lambda s: (511, -512))
     run.set_window(33)
     send(150, uniform)
-    run.symbols(channel, 80)
+    # Three turns each way, so that every turn count takes at least four values from any start
+    run.set_window(8)
+    channel.rate = [5, -5, 5, -5]
+    run.symbols(channel, 216)
+    channel.rate = [-5, 5, -5, 5]
+    run.symbols(channel, 216)
+
+    # A window-length request before every pair of words restarts the sums, so each selection
+    # rests on two symbols alone. Each pair puts one test phase ahead by a small margin, many of
+    # them with a slicer threshold of that phase in the first symbol. Further pairs tie two
+    # phases or part them by one or two, and others sit on a rounding step of the rotation.
+    table = constants(run.num_phases)
+    for qam in (0, 0b1111):
+        run.set_mod(qam)
+        margins, exact, missing_ties, missing_edges = selection_probes(run.rng, table, qam)
+        if qam:
+            check(not missing_ties, f"16-QAM has no pair for {missing_ties} (lane ties, and lanes with stuck low bits)")
+            check(not missing_edges, f"16-QAM has no pair for the rounding steps (lane, axis, step) {missing_edges}")
+        probes = margins + exact
+        streams = [run.rng.sample(probes, len(probes)) for _ in range(4)]
+        for number in range(len(probes)):
+            run.set_window(8)
+            for index in (0, 1):
+                symbols = [stream[number][index] for stream in streams]
+                run.sent.append((run.step(valid=1, data=pack_symbols(symbols)), symbols))
     run.finish()
 
     values = {v for _, symbols in run.delivered() for point in symbols for v in point}
     check(-512 in values and 511 in values, "the derotator never saturates")
-    quadrants = {phases[c] >> 10 for _, phases in run.updates() for c in range(4)}
-    check(quadrants == {0, 1, 2, 3}, f"only quadrants {quadrants} reached")
+    # With unit coefficients of 1/1024 each correction reads 4 t + q of its stream, rounded.
+    for stream in range(4):
+        steps = {signed(phases[stream], 12) >> 2 for _, phases in run.updates()}
+        check(len(steps) >= 4, f"the turn count of stream {stream} takes only the values {steps}")
 
 
 RUNS = [
@@ -829,9 +1170,15 @@ RUNS = [
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vector files from the reference model.")
-    parser.add_argument("--num-phases", type=int, default=read_num_phases())
+    parser.add_argument("--num-phases", type=int, default=read_num_phases(),
+                        help="default: the parameter default in rtl/cpr.sv")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     args = parser.parse_args()
+
+    if args.num_phases is None:
+        parser.error("no NUM_PHASES default found in rtl/cpr.sv, give --num-phases")
+    if not 6 <= args.num_phases <= 12:
+        parser.error(f"NUM_PHASES = {args.num_phases} is outside 6 to 12")
 
     names = [name for name, _, _ in RUNS]
     unknown = set(args.runs) - set(names)
