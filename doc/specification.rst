@@ -99,7 +99,7 @@ symbol, so an empty or packet cycle leaves an empty slot 12 cycles later.
      - squares, sum and saturation to 16 bits; history write
    * - t+5
      - window sums
-     - S_k + d_k - old_k (history read issued in cycle t+3)
+     - S_k + d_k - old_k (history read issued in cycle t+2, its data registered for cycle t+4)
    * - t+6, t+7
      - selection
      - compare tree carrying the index, two levels per stage
@@ -134,8 +134,10 @@ per stream, at 9 to 12 three, so ten or fourteen memories with the two delay lin
 The access rules of the macro follow from the offsets between the addresses that meet in one
 cycle:
 
-- History: the read in cycle t+3 for symbol *n* meets the write of at most symbol *n* - 1, so the
-  two addresses differ by at least L - 1 >= 7 and never by 64.
+- History: the read in cycle t+2 for symbol *n* meets the write of symbol *n* - 1 or *n* - 2, so
+  the two addresses differ by L - 1 or L - 2, at least 6 and never 64. The read comes one cycle
+  ahead and its data is registered, because the macro's 240 ps read (with the 10% derate) in
+  front of a 22-bit sum missed the slow corner by 94 ps at placement.
 - Delay line: the read in cycle t+7 of symbol ``n - C`` meets the write of a symbol between
   *n* + 1 and *n* + 6, which is C + 1 to C + 6 (4 to 37) ahead of it.
 - After a reset the symbol number starts at 0 and neither memory is read at a word older than

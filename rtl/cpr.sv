@@ -108,7 +108,6 @@ module cpr #(
   logic       restart_t3;
   logic       subtract_t3;
   logic [5:0] write_address_t3;
-  logic [5:0] read_address_t3;
   logic [5:0] delay_address_t3;
   logic       window_clk_t3;
 
@@ -123,7 +122,6 @@ module cpr #(
     restart_t3 <= control_restart;
     subtract_t3 <= control_subtract;
     write_address_t3 <= control_write_address;
-    read_address_t3 <= control_read_address;
     delay_address_t3 <= control_delay_address;
   end
 
@@ -257,8 +255,8 @@ module cpr #(
       .clk(clk),
       .rst_n(unit_rst_n),
       .scan_en(scan_en),
-      .read_valid(valid_pipe[3] & subtract_t3),
-      .read_address(read_address_t3),
+      .read_valid(control_valid & control_subtract),
+      .read_address(control_read_address),
       .valid(valid_pipe[4]),
       .write_address(write_address_t4),
       .restart(restart_t4),

@@ -44,6 +44,31 @@ module cpr_window_sum #(
     );
   end
 
+  // OLD DISTANCES
+  // The history is read one cycle ahead and its data registered here, so that the 240 ps read
+  // of the macro does not sit in front of the 22-bit sum.
+  logic                   old_valid;
+  logic                   old_clk;
+  logic [16*NUM_PHASES-1:0] old_distance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      old_valid <= 1'b0;
+    else
+      old_valid <= read_valid;
+  end
+
+  cpr_clock_gate u_gate_old (
+    .clk(clk),
+    .enable(old_valid),
+    .test_enable(scan_en),
+    .gated_clk(old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
+    old_distance <= history_read[16*NUM_PHASES-1:0];
+  end
+
   // RESTART AFTER RESET
 
   // The first symbol after a reset starts the sums from zero, so the sum registers need no reset.
@@ -74,7 +99,7 @@ module cpr_window_sum #(
     for (int k = 0; k < NUM_PHASES; k++) begin
       sums[22*k +: 22] <= (clear ? 22'd0 : sums[22*k +: 22])
                           + 22'(distance[16*k +: 16])
-                          - (subtract ? 22'(history_read[16*k +: 16]) : 22'd0);
+                          - (subtract ? 22'(old_distance[16*k +: 16]) : 22'd0);
     end
   end
 
