@@ -1,0 +1,105 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+# FLOW
+# Stages are rebuilt when the content of their inputs changes, never for a file date. A stage's
+# stamp is named by the hash of its inputs and of the stage before it.
+FLOW_WORK := $(abspath build/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cpr/base
+STAMPS := $(FLOW_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can replace it. We keep
+# its bars on scan flip-flops and clock gates, drop the bars on small drives and add DFFHQx4,
+# which has no scan twin.
+DONT_USE := SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Only the part of config.mk up to a stage's section counts for that stage.
+config_until = sed '/^\# $(1)$$/,$$d' flow/config.mk
+hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+
+SYNTH_HASH := $(call hash,$(NUM_PHASES) $(DONT_USE) $(shell $(call config_until,FLOORPLAN) | sha256sum),$(RTL) constraints/cpr_func.sdc constraints/cpr_flow.sdc)
+FLOORPLAN_HASH := $(call hash,$(SYNTH_HASH) $(shell $(call config_until,PLACEMENT) | sha256sum),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl)
+PLACE_HASH := $(call hash,$(FLOORPLAN_HASH) $(shell $(call config_until,TIMING REPAIR) | sha256sum),flow/global_place_post.tcl flow/scan_stitch.tcl flow/timing_report.tcl)
+REPAIR_HASH := $(call hash,$(PLACE_HASH) $(shell cat flow/config.mk | sha256sum),flow/timing_report.tcl)
+
+.PHONY: synth floorplan place place_repair check_placement
+
+synth: $(STAMPS)/synth-$(SYNTH_HASH)
+
+$(STAMPS)/synth-$(SYNTH_HASH):
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(STAMPS) && rm -f $(STAMPS)/synth-* && touch $@
+
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(STAMPS)/synth-$(SYNTH_HASH)
+	python3 flow/floorplan.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --output $(FLOW_WORK)/floorplan
+	$(ORFS) do-floorplan
+	rm -f $(STAMPS)/floorplan-* && touch $@
+
+# CI stops here, after global placement and the scan stitch.
+place: $(STAMPS)/place-$(PLACE_HASH)
+
+$(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	rm -f $(STAMPS)/place-* && touch $@
+
+place_repair: $(STAMPS)/repair-$(REPAIR_HASH)
+
+$(STAMPS)/repair-$(REPAIR_HASH): | $(STAMPS)/place-$(PLACE_HASH)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	rm -f $(STAMPS)/repair-* && touch $@
+
+check_placement: place
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placement.tcl) RUN_LOG_NAME_STEM=check_placement
+
+# LAYOUT PICTURE
+.PHONY: layout_image
+
+layout_image: place_repair
+	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb LAYOUT_IMAGE=$(FLOW_WORK)/cpr_place.png \
+		openroad -no_init -gui -no_splash flow/layout_image.tcl
+
+# CELL COUNT
+# The count synthesizes with every module kept, so that each unit can be counted alone.
+COUNT_WORK := $(abspath build/count)
+COUNT_HASH := $(call hash,$(NUM_PHASES) $(DONT_USE) $(shell $(call config_until,FLOORPLAN) | sha256sum),$(RTL) scripts/count_cells.py)
+
+.PHONY: count
+
+ifneq ($(filter count,$(MAKECMDGOALS)),)
+ifeq ($(NUM_PHASES),)
+$(error the count needs NUM_PHASES, as in make count NUM_PHASES=7)
+endif
+endif
+
+count: $(COUNT_WORK)/stamps/$(NUM_PHASES)-$(COUNT_HASH)
+
+$(COUNT_WORK)/stamps/$(NUM_PHASES)-$(COUNT_HASH):
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+		DESIGN_CONFIG=$(abspath flow/config.mk) \
+		WORK_HOME=$(COUNT_WORK)/work \
+		FLOW_VARIANT=phases_$(NUM_PHASES) \
+		NUM_PHASES=$(NUM_PHASES) \
+		DONT_USE_CELLS='$(DONT_USE)' \
+		SYNTH_HIERARCHICAL=1 \
+		SYNTH_MINIMUM_KEEP_SIZE=0 \
+		do-yosys-canonicalize do-yosys
+	python3 scripts/count_cells.py --phases $(NUM_PHASES) \
+		$(COUNT_WORK)/work/results/asap7/cpr/phases_$(NUM_PHASES)/1_2_yosys.v >$(COUNT_WORK)/$(NUM_PHASES).txt.partial
+	mv $(COUNT_WORK)/$(NUM_PHASES).txt.partial $(COUNT_WORK)/$(NUM_PHASES).txt
+	mkdir -p $(COUNT_WORK)/stamps && rm -f $(COUNT_WORK)/stamps/$(NUM_PHASES)-* && touch $@
+
+include tests.mk

@@ -1,0 +1,61 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps run only between the reserved stripes, which the floorplan leaves as M7 obstructions.
+# One pair sits in the middle of each free gap, at the stripes' own pitch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stripes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend stripes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set stripes [lsort -real -index 0 $stripes]
+if {[llength $stripes] < 2} {
+  error "pdn: the M7 reservation is missing"
+}
+
+set m7_width 0.544
+set m7_spacing 0.544
+set stripe_pitch [expr {[lindex $stripes 1 0] - [lindex $stripes 0 0]}]
+set gap_left [lindex $stripes 0 1]
+set gap_right [lindex $stripes 1 0]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m7_offset [expr {($gap_left + $gap_right) / 2 - $m7_width - $m7_spacing / 2 - $core_left}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $stripe_pitch -offset $m7_offset
+
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
+
+# The stock via arrays between M6 and M7, and between M8 and M9, stand closer than the rule
+# deck allows, so their cuts are spread by -cut_pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The register files have their supply rails on M4 across the whole macro. M5 straps cross
+# them and reach the core grid on M6.
+define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.08 1.08 1.08 1.08}
+
+add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}

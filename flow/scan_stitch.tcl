@@ -1,0 +1,130 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count 16
+
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Removes an instance whose output lost its loads, and the buffers and ties that fed only it.
+proc remove_unloaded {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          return
+        }
+      }
+    }
+  }
+
+  set inputs {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      lappend inputs [$pin getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+
+  foreach net $inputs {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } else {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach driver $drivers {
+        remove_unloaded $driver
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc place_at_pin {inst bterm core row_height} {
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {[$core yMin] + $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# ORDER
+# Chain c takes the c-th slice of the flip-flops by x, so that it lines up with its pins on the
+# south edge. It runs north along the west half of the slice and back south along the east half.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set flop_count [llength $flops]
+
+set chains {}
+set start 0
+for {set c 0} {$c < $chain_count} {incr c} {
+  set length [expr {$flop_count / $chain_count + ($c < $flop_count % $chain_count ? 1 : 0)}]
+  set slice [lrange $flops $start [expr {$start + $length - 1}]]
+  set half [expr {$length / 2}]
+  set north [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
+  set south [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
+  lappend chains [concat $north $south]
+  incr start $length
+}
+
+# STITCH
+# Port buffers take the flavour of the flip-flops.
+regsub {^SDFHx\d+} [[[lindex $flops 0 0] getMaster] getName] BUFx2 buffer_name
+set buffer_master [$db findMaster $buffer_name]
+set tie_net [$block findNet scan_tie_low]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+
+for {set c 0} {$c < $chain_count} {incr c} {
+  set scan_in [$block findBTerm "scan_in\[$c\]"]
+  set scan_out [$block findBTerm "scan_out\[$c\]"]
+
+  set input_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$c]
+  [$input_buffer findITerm A] connect [$scan_in getNet]
+  set previous [odb::dbNet_create $block scan_chain_${c}_in]
+  [$input_buffer findITerm Y] connect $previous
+  place_at_pin $input_buffer $scan_in $core $row_height
+
+  foreach flop [lindex $chains $c] {
+    set inst [lindex $flop 0]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      error "scan stitch: [$inst getName] drives nothing"
+    }
+    puts $report "$c [$inst getName]"
+  }
+
+  # The port still carries the RTL's tie-off, which goes once the buffer drives it.
+  set port_net [$scan_out getNet]
+  foreach iterm [$port_net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    remove_unloaded $driver
+  }
+  set output_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
+  [$output_buffer findITerm A] connect $previous
+  [$output_buffer findITerm Y] connect $port_net
+  place_at_pin $output_buffer $scan_out $core $row_height
+}
+close $report
+
+# TIE
+remove_unloaded [$block findInst scan_tie]
+odb::dbNet_destroy $tie_net
+
+global_connect
+
+puts "Scan stitch: $flop_count flip-flops in $chain_count chains"
