@@ -37,7 +37,10 @@ set_output_delay {*}$outside -min 0 $front_end_ports
 
 # Scan chains
 # The chains shift only in the shift mode, where scan_clk times their ports. Here the ports are
-# observed by nothing, so they carry no budget.
+# observed by nothing, so they carry no budget: the delays below only mark them as constrained,
+# and the false paths take the paths out of functional timing.
+set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
