@@ -102,7 +102,7 @@ symbol, so an empty or packet cycle leaves an empty slot 12 cycles later.
      - S_k + d_k - old_k (history read issued in cycle t+2, its data registered for cycle t+4)
    * - t+6, t+7
      - selection
-     - compare tree carrying the index, two levels per stage
+     - leftmost minimum with its index: each stage compares every pair of a group of four at once
    * - t+8
      - unwrap
      - the loop register phi and the selected index (delay-line read issued in cycle t+7)
