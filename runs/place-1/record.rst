@@ -76,7 +76,9 @@ constrained and exceptions after the scan ports were given functional delays.
 
 Not done or not checked: the clock tree, routing and every check after placement. The slack is
 with ideal clocks and placement parasitics. The synthesized netlist has grown from 47,926 cells
-at the sizing commit to 58,468, because the units were restructured for timing after the count;
-the growth per unit has not been broken down yet.
+at the sizing commit to 58,468, because the flow's adder map was turned off (an empty
+``ADDER_MAP_FILE``): the stock ripple adders had missed the window sums and lanes by up to 260 ps
+at global placement, and parallel-prefix carries took that to -129 ps on the earlier RTL. The
+choice of NUM_PHASES has not yet been repeated with this setting.
 
 .. image:: cpr_place.png

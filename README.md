@@ -26,7 +26,7 @@ tree, routing, GDS and the full sign-off run are the next step and have not been
 | 1.0625 GHz (941.176 ps), setup at SS with OCV and uncertainty | -8.0 ps WNS, -69.9 ps TNS after placement repair, ideal clocks | run place-1, commit 52a6cd9 |
 | Hold at SS and FF | +9.0 ps and +0.1 ps after placement repair, ideal clocks | run place-1 |
 | Placed slack within 5% of the period (-47 ps) | met | run place-1 |
-| About 48,000 cells | 47,926 at first synthesis with NUM_PHASES = 7; 58,468 in the current netlist | sizing record (commit 38fd26a); run place-1 |
+| About 48,000 cells | 47,926 at first synthesis with NUM_PHASES = 7 (stock adder map); 58,468 with the adder map off | sizing record (commit 38fd26a); run place-1 |
 | Four symbols per cycle (one per stream) | 4.0 in the workload run | `signoff run --only bench` |
 | Starting utilization 51%, outline 2:3 | 0.510, core 108 x 162 um | placement check, run place-1 |
 | One third of M7 tracks reserved | 6 stripes covering 0.334 of the core width | placement check, run place-1 |
@@ -34,9 +34,10 @@ tree, routing, GDS and the full sign-off run are the next step and have not been
 | Mutants (26 of 30, 14 of 20 in control) | 28 to 29 of 30, 20 of 20 | `signoff run --only mutants` |
 | SLVT at most 28%, IR drop 2.5%, routing, DRC, LVS, sign-off in both modes | not run yet | |
 
-The cell count at first synthesis decided NUM_PHASES = 7. The units were restructured for
-timing after that count, and the netlist has since grown by about 10,000 cells; the growth has
-not been broken down per unit yet.
+The cell count at first synthesis decided NUM_PHASES = 7. That count used the platform's stock
+adder map, whose ripple adders missed the window sums and lanes by up to 260 ps at placement.
+With the adder map turned off (parallel-prefix carries) the netlist has 58,468 cells, so the
+choice of NUM_PHASES is to be revisited with the synthesis settings that close timing.
 
 ## Tools
 
