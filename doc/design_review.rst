@@ -95,11 +95,10 @@ in the testbench document.
      - A tie in quadrant rounding: at 16-QAM, L = 8 and a true phase of 5 degrees, a window of
        only (3,1), (-1,3), (-3,-1), (1,-3) points picks k = 4, the difference is exactly half a
        quarter turn, and rounding half up slips the phase by a quarter turn for good.
-     - At a difference of exactly +-512 the previous quadrant is kept. At the delivered seven
-       phases no two test phases are 512 apart, so the tie cannot arise there, and the rule
-       stands for the other settings of ``NUM_PHASES``.
-     - Model tests of the tie; bench run ``quadrant_tie``, which drives the unwrap to both sides
-       of half a quarter turn at 16-QAM and L = 8 and checks that no quarter-turn slip occurs
+     - At a difference of exactly +-512 the previous quadrant is kept. At the delivered six
+       phases, test phases *k* and *k* + 3 are exactly 512 apart, so the tie arises.
+     - Model tests of the tie; bench run ``quadrant_tie``, which drives the unwrap to the tie and
+       one test phase beyond it at 16-QAM and L = 8 and checks that no quarter-turn slip occurs
    * - S2
      - serious
      - The window-change rule and the rule of C empty slots after a restart disagreed on which

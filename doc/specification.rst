@@ -252,11 +252,12 @@ Sizing
 ------
 
 ``NUM_PHASES`` is chosen within 6 to 12 as the value whose first synthesis comes nearest 48,000
-cells. The delivered block uses ``NUM_PHASES = 7``: its flat netlist has 47,926 cells, against
-41,904 at six and 53,714 at eight phases. The counts per unit and per setting are in the sizing
-record of the runs folder. Nothing is added to reach a size and no function is cut. At seven
-phases the test phases are multiples of 1024/7 units rounded, so the half-quarter tie of the
-unwrap cannot occur, and there are ten memories.
+cells, with the synthesis settings that close timing. The delivered block uses
+``NUM_PHASES = 6``: its flat netlist has 50,633 cells, against 59,748 at seven phases. The
+counts per unit and per setting are in the sizing record of the runs folder. Nothing is added
+to reach a size and no function is cut. At six phases the test phases are multiples of 1024/6
+units rounded, phases *k* and *k* + 3 are exactly 512 apart, so the half-quarter tie of the
+unwrap can occur, and there are ten memories.
 
 Kit update
 ----------

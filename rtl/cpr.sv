@@ -1,6 +1,6 @@
 // Blind phase search carrier recovery for four symbol streams.
 module cpr #(
-  parameter int NUM_PHASES = 7
+  parameter int NUM_PHASES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

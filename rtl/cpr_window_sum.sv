@@ -95,11 +95,19 @@ module cpr_window_sum #(
     .gated_clk(sums_clk)
   );
 
+  // The clear selects the finished sum, so that the restart flag, which drives every sum bit of
+  // the block through a buffer tree, does not sit in front of the adder.
+  logic [22*NUM_PHASES-1:0] steps;
+
+  always_comb begin
+    for (int k = 0; k < NUM_PHASES; k++) begin
+      steps[22*k +: 22] = 22'(distance[16*k +: 16]) - (subtract ? 22'(old_distance[16*k +: 16]) : 22'd0);
+    end
+  end
+
   always_ff @(posedge sums_clk) begin
     for (int k = 0; k < NUM_PHASES; k++) begin
-      sums[22*k +: 22] <= (clear ? 22'd0 : sums[22*k +: 22])
-                          + 22'(distance[16*k +: 16])
-                          - (subtract ? 22'(old_distance[16*k +: 16]) : 22'd0);
+      sums[22*k +: 22] <= clear ? steps[22*k +: 22] : sums[22*k +: 22] + steps[22*k +: 22];
     end
   end
 
