@@ -106,7 +106,6 @@ module cpr #(
 
   // WINDOW CONTROL
   logic       restart_t3;
-  logic       subtract_t3;
   logic [5:0] write_address_t3;
   logic [5:0] delay_address_t3;
   logic       window_clk_t3;
@@ -120,13 +119,11 @@ module cpr #(
 
   always_ff @(posedge window_clk_t3) begin
     restart_t3 <= control_restart;
-    subtract_t3 <= control_subtract;
     write_address_t3 <= control_write_address;
     delay_address_t3 <= control_delay_address;
   end
 
   logic       restart_t4;
-  logic       subtract_t4;
   logic [5:0] write_address_t4;
   logic [5:0] delay_address_t4;
   logic       window_clk_t4;
@@ -140,7 +137,6 @@ module cpr #(
 
   always_ff @(posedge window_clk_t4) begin
     restart_t4 <= restart_t3;
-    subtract_t4 <= subtract_t3;
     write_address_t4 <= write_address_t3;
     delay_address_t4 <= delay_address_t3;
   end
@@ -257,10 +253,10 @@ module cpr #(
       .scan_en(scan_en),
       .read_valid(control_valid & control_subtract),
       .read_address(control_read_address),
+      .load_valid(valid_pipe[3]),
       .valid(valid_pipe[4]),
       .write_address(write_address_t4),
       .restart(restart_t4),
-      .subtract(subtract_t4),
       .distance(distance),
       .sums(sums)
     );

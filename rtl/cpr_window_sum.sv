@@ -7,10 +7,10 @@ module cpr_window_sum #(
   input  logic                     scan_en,
   input  logic                     read_valid,
   input  logic [5:0]               read_address,
+  input  logic                     load_valid,
   input  logic                     valid,
   input  logic [5:0]               write_address,
   input  logic                     restart,
-  input  logic                     subtract,
   input  logic [16*NUM_PHASES-1:0] distance,
   output logic [22*NUM_PHASES-1:0] sums
 );
@@ -46,9 +46,10 @@ module cpr_window_sum #(
 
   // OLD DISTANCES
   // The history is read one cycle ahead and its data registered here, so that the 240 ps read
-  // of the macro does not sit in front of the 22-bit sum.
-  logic                   old_valid;
-  logic                   old_clk;
+  // of the macro does not sit in front of the 22-bit sum. The register loads with every symbol
+  // and holds zero where the symbol subtracts nothing, so the sum needs no select of its own.
+  logic                     old_valid;
+  logic                     old_clk;
   logic [16*NUM_PHASES-1:0] old_distance;
 
   always_ff @(posedge clk) begin
@@ -60,13 +61,13 @@ module cpr_window_sum #(
 
   cpr_clock_gate u_gate_old (
     .clk(clk),
-    .enable(old_valid),
+    .enable(load_valid),
     .test_enable(scan_en),
     .gated_clk(old_clk)
   );
 
   always_ff @(posedge old_clk) begin
-    old_distance <= history_read[16*NUM_PHASES-1:0];
+    old_distance <= old_valid ? history_read[16*NUM_PHASES-1:0] : '0;
   end
 
   // RESTART AFTER RESET
@@ -101,7 +102,7 @@ module cpr_window_sum #(
 
   always_comb begin
     for (int k = 0; k < NUM_PHASES; k++) begin
-      steps[22*k +: 22] = 22'(distance[16*k +: 16]) - (subtract ? 22'(old_distance[16*k +: 16]) : 22'd0);
+      steps[22*k +: 22] = 22'(distance[16*k +: 16]) - 22'(old_distance[16*k +: 16]);
     end
   end
 
