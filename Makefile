@@ -32,9 +32,13 @@ hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call hash,$(NUM_PHASES) $(DONT_USE) $(shell $(call config_until,FLOORPLAN) | sha256sum),$(RTL) constraints/cpr_func.sdc constraints/cpr_flow.sdc)
 FLOORPLAN_HASH := $(call hash,$(SYNTH_HASH) $(shell $(call config_until,PLACEMENT) | sha256sum),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl)
 PLACE_HASH := $(call hash,$(FLOORPLAN_HASH) $(shell $(call config_until,TIMING REPAIR) | sha256sum),flow/global_place_post.tcl flow/scan_stitch.tcl flow/timing_report.tcl)
-REPAIR_HASH := $(call hash,$(PLACE_HASH) $(shell cat flow/config.mk | sha256sum),flow/timing_report.tcl)
+REPAIR_HASH := $(call hash,$(PLACE_HASH) $(shell $(call config_until,CLOCK TREE) | sha256sum),flow/timing_report.tcl)
+CTS_HASH := $(call hash,$(REPAIR_HASH) $(shell $(call config_until,GLOBAL ROUTE) | sha256sum),flow/cts_pre.tcl flow/cts_post.tcl constraints/cpr_flow.sdc)
+GRT_HASH := $(call hash,$(CTS_HASH) $(shell $(call config_until,DETAILED ROUTE) | sha256sum),flow/global_route_post.tcl)
+ROUTE_HASH := $(call hash,$(GRT_HASH) $(shell $(call config_until,FINISH) | sha256sum),)
+FINAL_HASH := $(call hash,$(ROUTE_HASH) $(shell cat flow/config.mk | sha256sum),flow/final_report_pre.tcl)
 
-.PHONY: synth floorplan place place_repair check_placement
+.PHONY: synth floorplan place place_repair cts grt route final check_placement
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 
@@ -56,11 +60,39 @@ $(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	rm -f $(STAMPS)/place-* && touch $@
 
+# The tree stage reads 3_place.odb, which the flow copies from the database before timing repair,
+# so the repaired database takes its place.
 place_repair: $(STAMPS)/repair-$(REPAIR_HASH)
 
 $(STAMPS)/repair-$(REPAIR_HASH): | $(STAMPS)/place-$(PLACE_HASH)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	rm -f $(STAMPS)/repair-* && touch $@
+
+cts: $(STAMPS)/cts-$(CTS_HASH)
+
+$(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/repair-$(REPAIR_HASH)
+	$(ORFS) do-cts
+	rm -f $(STAMPS)/cts-* && touch $@
+
+grt: $(STAMPS)/grt-$(GRT_HASH)
+
+$(STAMPS)/grt-$(GRT_HASH): | $(STAMPS)/cts-$(CTS_HASH)
+	$(ORFS) do-5_1_grt
+	rm -f $(STAMPS)/grt-* && touch $@
+
+route: $(STAMPS)/route-$(ROUTE_HASH)
+
+$(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/grt-$(GRT_HASH)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(STAMPS)/route-* && touch $@
+
+# The final stage writes 6_final.odb before extraction, then the GDS.
+final: $(STAMPS)/final-$(FINAL_HASH)
+
+$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+	$(ORFS) do-finish do-gds
+	rm -f $(STAMPS)/final-* && touch $@
 
 check_placement: place
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placement.tcl) RUN_LOG_NAME_STEM=check_placement
@@ -103,3 +135,4 @@ $(COUNT_WORK)/stamps/$(NUM_PHASES)-$(COUNT_HASH):
 	mkdir -p $(COUNT_WORK)/stamps && rm -f $(COUNT_WORK)/stamps/$(NUM_PHASES)-* && touch $@
 
 include tests.mk
+include checks_sim.mk

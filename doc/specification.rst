@@ -99,7 +99,8 @@ symbol, so an empty or packet cycle leaves an empty slot 12 cycles later.
      - squares, sum and saturation to 16 bits; history write
    * - t+5
      - window sums
-     - S_k + d_k - old_k (history read issued in cycle t+2, its data registered for cycle t+4)
+     - S_k + d_k - old_k (history read issued in cycle t+2, its data, or zero where nothing is
+       subtracted, registered for cycle t+4)
    * - t+6, t+7
      - selection
      - leftmost minimum with its index: each stage compares every pair of a group of four at once
@@ -178,6 +179,24 @@ There is one clock, on ``clk``, and no asynchronous input, so there is no synchr
 - Every flip-flop is a scan flip-flop (``SDFH``), swapped in after floorplan and stitched into 16
   chains by location after global placement, balanced within one flip-flop. ``SDFH`` has only
   ``QN``, so the chains invert. ``scan_en`` also drives the test enable of every clock gate.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from ``BUFx12f`` buffers, sized for M5 wires (about 19 ohm/um, against the
+platform's estimate of 51), in leaf clusters of at most 20 sinks within 40 um. Most registers sit
+behind one of the 136 clock gates, and the tree builder balances the gates' subtrees against
+the free registers.
+
+- Port registers must lie within 47 ps (5% of the period) of the mean register arrival at every
+  corner, and clock-pin slew must stay at or below 60 ps at the typical corner.
+- The register files are taken off the clock net before the tree is built. Each then gets a
+  ``BUFx6f`` of its own beside its clock pins, fed from the tree net of the nearest clock gate.
+  A memory is thus clocked about two buffer levels ahead of the registers that write it, so its
+  inputs meet the 50 ps hold without buffers, and its read gains the same time. Its write
+  inputs come straight from registers and have most of the cycle to spare.
+- The SDC is read again once the tree is built, so that the port delays count from the
+  measured mean arrival, and timing repair follows.
 
 Floorplan
 ---------

@@ -62,3 +62,25 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/timing_report.tcl
 # Hold is repaired with 10 ps to spare beyond the uncertainty, since the flow estimates its
 # parasitics and sign-off extracts its own.
 export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# The tree is built from BUFx12f on M5 wires. Timing repair waits for the hook, which hangs the
+# register files on the tree and reads the SDC again, so that the port budgets follow the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CPR_FLOW_SDC = $(PROJECT_ROOT)/constraints/cpr_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+
+# DETAILED ROUTE
+
+# FINISH
+# The register files have no layout of their own, so the GDS holds their outline only.
+export GDS_ALLOW_EMPTY = fakeregfile_64x64
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl

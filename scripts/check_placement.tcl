@@ -172,7 +172,8 @@ check "macro arrangement" {
       dict lappend history $stream [list $x [pin_side $inst] $name]
     } elseif {[regexp {u_delay_(\d)(\d)\.} $name -> first second]} {
       set boundary [expr {$core_y1 - $second * $band_height}]
-      if {abs($y - $boundary) > 3 * $row_height * 8} {
+      # The generator snaps macro origins to 2.16 um.
+      if {abs($y - $boundary) > 2.16 * $dbu} {
         lappend problems "$name is off the boundary of bands $first and $second"
       }
       if {($x - $core_x0) / $core_width < 0.75} {
@@ -505,9 +506,14 @@ check "supply connections" {
 
 # TIMING
 check "SDC names" {
-  read_sdc $::env(SDC_FILE)
-  list [expr {![llength $unmatched]}] \
-    [expr {[llength $unmatched] ? "[llength $unmatched] queries match nothing: [join [lrange $unmatched 0 2] {; }]" : "every query in the flow SDC matches"}]
+  set failed [catch {read_sdc $::env(SDC_FILE)} message]
+  if {[llength $unmatched]} {
+    list 0 "[llength $unmatched] queries match nothing: [join [lrange $unmatched 0 2] {; }]"
+  } elseif {$failed} {
+    list 0 "read_sdc stopped: [lindex [split $message \n] 0]"
+  } else {
+    list 1 "every query in the flow SDC matches"
+  }
 }
 
 check "constrained" {
