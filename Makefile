@@ -9,6 +9,7 @@ NUM_CORES ?= 4
 # stamp is named by the hash of its inputs and of the stage before it.
 FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cpr/base
+FIXED_RESULTS := $(FLOW_WORK)/results/asap7/cpr/fixed
 STAMPS := $(FLOW_WORK)/stamps
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can replace it. We keep
@@ -16,12 +17,13 @@ STAMPS := $(FLOW_WORK)/stamps
 # which has no scan twin.
 DONT_USE := SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+ORFS_VARIANT = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) \
-	FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(DONT_USE)' \
+	FLOW_VARIANT=$(1)
+ORFS = $(call ORFS_VARIANT,base)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -37,8 +39,9 @@ CTS_HASH := $(call hash,$(REPAIR_HASH) $(shell $(call config_until,GLOBAL ROUTE)
 GRT_HASH := $(call hash,$(CTS_HASH) $(shell $(call config_until,DETAILED ROUTE) | sha256sum),flow/global_route_post.tcl)
 ROUTE_HASH := $(call hash,$(GRT_HASH) $(shell $(call config_until,FINISH) | sha256sum),)
 FINAL_HASH := $(call hash,$(ROUTE_HASH) $(shell cat flow/config.mk | sha256sum),flow/final_report_pre.tcl)
+FIX_HASH := $(call hash,$(FINAL_HASH),flow/route_fix.tcl flow/route_fix_apply.tcl)
 
-.PHONY: synth floorplan place place_repair cts grt route final check_placement
+.PHONY: synth floorplan place place_repair cts grt route final route_fix check_placement
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 
@@ -94,14 +97,28 @@ $(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 	$(ORFS) do-finish do-gds
 	rm -f $(STAMPS)/final-* && touch $@
 
+# The last slew misses and the SLVT share of the routed database are repaired by swapping cells
+# for other threshold voltages of the same footprint, so no wire changes. The result is the
+# flow variant 'fixed', whose 6_final database and GDS are the ones signed off.
+route_fix: $(STAMPS)/fix-$(FIX_HASH)
+
+$(STAMPS)/fix-$(FIX_HASH): | $(STAMPS)/final-$(FINAL_HASH)
+	mkdir -p $(FIXED_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(FIXED_RESULTS)/6_fix_input.odb
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FIXED_RESULTS)/6_fix_input.sdc
+	$(call ORFS_VARIANT,fixed) run RUN_SCRIPT=$(abspath flow/route_fix.tcl) RUN_LOG_NAME_STEM=6_fix
+	$(call ORFS_VARIANT,fixed) run RUN_SCRIPT=$(abspath flow/route_fix_apply.tcl) RUN_LOG_NAME_STEM=6_fix_apply
+	$(call ORFS_VARIANT,fixed) do-6_report do-gds
+	rm -f $(STAMPS)/fix-* && touch $@
+
 check_placement: place
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placement.tcl) RUN_LOG_NAME_STEM=check_placement
 
 # LAYOUT PICTURE
 .PHONY: layout_image
 
-layout_image: place_repair
-	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb LAYOUT_IMAGE=$(FLOW_WORK)/cpr_place.png \
+layout_image: route_fix
+	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(FIXED_RESULTS)/6_final.odb LAYOUT_IMAGE=$(FLOW_WORK)/cpr_final.png \
 		openroad -no_init -gui -no_splash flow/layout_image.tcl
 
 # CELL COUNT
@@ -136,3 +153,4 @@ $(COUNT_WORK)/stamps/$(NUM_PHASES)-$(COUNT_HASH):
 
 include tests.mk
 include checks_sim.mk
+include checks_layout.mk

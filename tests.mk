@@ -3,13 +3,14 @@
 SIGNOFF_JOBS ?= 8
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci model_test bench mutants early
+.PHONY: ci model_test bench mutants early signoff own_checks
 
 model_test:
 	python3 -m pytest -q tests/test_model.py
 
+# Coverage runs with the bench from RTL freeze on.
 bench:
-	signoff run signoff/cpr.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/cpr.toml --only lock,design,bench,coverage --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 mutants:
 	signoff run signoff/cpr.toml --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
@@ -18,3 +19,17 @@ early: place
 	signoff run signoff/cpr.toml --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 ci: model_test bench mutants place early check_placement
+
+# SIGN-OFF
+# The full sign-off rebuilds the layout to GDS, then runs the sign-off command and the project's
+# own checks. Every part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: route_fix
+	status=0; \
+	signoff run signoff/cpr.toml $(SIGNOFF_FLAGS) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final layout and netlist, each run even when another fails.
+own_checks:
+	$(MAKE) --no-print-directory -k scan_shift reset_x reset_x_gates check_layout

@@ -20,6 +20,6 @@ gui::set_display_controls "Nets/Ground" visible false
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -resolution 0.1 $::env(LAYOUT_IMAGE)
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -resolution 0.2 $::env(LAYOUT_IMAGE)
 
 exit

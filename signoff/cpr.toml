@@ -1,10 +1,13 @@
 include = "signoff/cpr.limits.toml"
 design = "design.json"
 
+# About 50,000 cells with multipliers: proofs and gate-level runs get twice the time-outs.
+patience = 2
+
 [files]
 synth = "build/flow/results/asap7/cpr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cpr/base/6_final.odb"
-gds = "build/flow/results/asap7/cpr/base/6_final.gds"
+odb = "build/flow/results/asap7/cpr/fixed/6_final.odb"
+gds = "build/flow/results/asap7/cpr/fixed/6_final.gds"
 
 # MEMORIES
 [[macro]]
@@ -35,14 +38,56 @@ says = "RESET X FAIL: control output unknown after reset"
 
 [[fault]]
 name = "scan_si_swap"
-build = "python3 tests/faults/damage_scan.py swap build/flow/results/asap7/cpr/base/6_final.v"
+build = "python3 tests/faults/damage_scan.py swap build/flow/results/asap7/cpr/fixed/6_final.v"
 command = "make scan_shift"
 says = "flip-flops are on no chain"
-needs = ["build/flow/results/asap7/cpr/base/6_final.v"]
+needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
 
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/damage_scan.py tie_scan_enable build/flow/results/asap7/cpr/base/6_final.v"
+build = "python3 tests/faults/damage_scan.py tie_scan_enable build/flow/results/asap7/cpr/fixed/6_final.v"
 command = "make scan_shift"
 says = "scan_out does not return the pattern"
-needs = ["build/flow/results/asap7/cpr/base/6_final.v"]
+needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
+
+[[fault]]
+name = "macro_off_grid"
+build = "openroad -no_init -exit tests/faults/placement_macro_off_grid.tcl"
+command = "make check_placement"
+says = "is off the site and row grid"
+needs = ["build/flow/results/asap7/cpr/base/3_3_place_gp.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+
+[[fault]]
+name = "layout_slvt_swap"
+build = "openroad -exit -no_init tests/faults/layout_slvt_swap.tcl"
+command = "make check_layout LAYOUT_CHECK_SESSIONS=layout CHECK_ITEMS='SLVT share'"
+says = "FAIL SLVT share"
+needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+
+[[fault]]
+name = "layout_core_shrink"
+build = "openroad -exit -no_init tests/faults/layout_core_shrink.tcl"
+command = "make check_layout LAYOUT_CHECK_SESSIONS=layout CHECK_ITEMS=utilization"
+says = "FAIL utilization"
+needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+
+[[fault]]
+name = "layout_m7_wire"
+build = "openroad -exit -no_init tests/faults/layout_m7_wire.tcl"
+command = "make check_layout LAYOUT_CHECK_SESSIONS=layout CHECK_ITEMS='M7 free tracks'"
+says = "FAIL M7 free tracks"
+needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+
+[[fault]]
+name = "layout_port_clock_late"
+build = "openroad -exit -no_init tests/faults/layout_port_clock_late.tcl"
+command = "make check_layout LAYOUT_CHECK_SESSIONS=fast CHECK_ITEMS='fast port registers'"
+says = "FAIL fast port registers"
+needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/fixed/6_final.spef", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+
+[[fault]]
+name = "layout_clock_weak"
+build = "openroad -exit -no_init tests/faults/layout_clock_weak.tcl"
+command = "make check_layout LAYOUT_CHECK_SESSIONS=typical CHECK_ITEMS='typical clock slew'"
+says = "FAIL typical clock slew"
+needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/fixed/6_final.spef", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
