@@ -47,7 +47,7 @@ needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
 name = "scan_enable_tied_low"
 build = "python3 tests/faults/damage_scan.py tie_scan_enable build/flow/results/asap7/cpr/fixed/6_final.v"
 command = "make scan_shift"
-says = "scan_out does not return the pattern"
+says = "SCAN SHIFT FAIL: chain 3"
 needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
 
 [[fault]]
