@@ -184,7 +184,14 @@ router's patch wires, so the GDS lacked 8 M2 shapes of the database (``lvs`` fai
 Two faults failed. ``layout_clock_weak`` cannot pass its clean run while the typical clock
 slew inside the tree stays over 60 ps; it stands in signoff/pending. ``scan_enable_tied_low``
 was caught, but with another message (``scan_out is x at clock 298``) than its entry expected;
-the entry now expects ``SCAN SHIFT FAIL: chain 3``.
+the entry now expects ``SCAN SHIFT FAIL: chain 3``. The faults check alone
+(``signoff run --only faults``) then gave::
+
+    OPEN  faults       8 of 9 items passed
+            error layout_clock_weak: the command fails without the fault [open: ...]
+
+so with signoff/pending as committed every miss of this run is listed. The whole run was not
+repeated after that change.
 
 Open after this run, and not done in this pass:
 
