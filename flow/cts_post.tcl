@@ -4,8 +4,11 @@
 # so the register file sees the edge earlier than the registers that write it. Its inputs then
 # meet their 50 ps hold without a buffer chain, and its 218 ps read gains the same time. Its
 # inputs come straight from registers and have most of the cycle to spare.
+# Each buffer drives two 25 fF clock pins. BUFx6f reached 68.1 ps of slew at the typical corner
+# on that net in run full-2, over the specification's 60 ps for every pin of the tree; BUFx12f
+# brought the same net to 42.8 ps in run eco-1.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 set gate_taps {}
 foreach inst [$block getInsts] {

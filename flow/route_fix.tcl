@@ -107,8 +107,9 @@ foreach inst [$block getInsts] {
 # Cells on the paths with less than the margin of setup slack at the slow corner take SLVT, the
 # worst paths first. The margin is kept for the kit-update ECO, which raises wire capacitance on
 # this database. A round whose swaps break hold at either corner is taken back, and the swaps
-# stop there.
-set setup_margin 10.0
+# stop there. The raised capacitance took 22.8 ps of setup from run full-2's database (runs/eco-1),
+# so the margin is 25 ps.
+set setup_margin 25.0
 proc path_cells {path_end} {
   set cells {}
   foreach pin [lrange [[$path_end path] pins] 1 end] {
@@ -167,8 +168,10 @@ for {set round 1} {$round <= 10} {incr round} {
 # HOLD
 # SLVT clock buffers for the memories bring their clocks earlier, which can cost hold at the
 # memory inputs. Data cells on paths under hold at either corner take RVT, the slower flavour,
-# while setup at the slow corner stays above the margin.
+# while setup at the slow corner stays above the margin, or above its figure before the round
+# where the setup rounds did not reach the margin.
 for {set round 1} {$round <= 5} {incr round} {
+  set setup_floor [expr {min($setup_margin, [sta::format_time [sta::worst_slack_scene $slow max] 3])}]
   set round_swaps {}
   foreach corner {slow fast} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
@@ -188,7 +191,7 @@ for {set round 1} {$round <= 5} {incr round} {
   set setup [sta::format_time [sta::worst_slack_scene $slow max] 3]
   set hold [sta::format_time [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min])}] 3]
   puts [format "Hold round %d: %d cells to RVT, setup WNS %.1f ps, hold WNS %.1f ps" $round [dict size $round_swaps] $setup $hold]
-  if {$setup < $setup_margin} {
+  if {$setup < $setup_floor} {
     dict for {name undo} $round_swaps {
       flavour [lindex $undo 0] [lindex $undo 1]
       dict unset ::swaps $name
