@@ -134,14 +134,18 @@ for {set round 1} {$round <= 10} {incr round} {
   if {![llength $paths]} {
     break
   }
-  set round_swaps {}
+  # The paths are read in full before the first swap, since a swap invalidates them (the ECO's
+  # repair, which swaps on more paths, crashed in Path::vertex otherwise).
+  set candidates {}
   foreach path_end $paths {
-    dict for {name inst} [path_cells $path_end] {
-      if {![dict exists $round_swaps $name] && ![dict exists $strengthened $name]} {
-        set previous [flavour $inst SL]
-        if {$previous ne "SL"} {
-          dict set round_swaps $name [list $inst $previous]
-        }
+    set candidates [dict merge $candidates [path_cells $path_end]]
+  }
+  set round_swaps {}
+  dict for {name inst} $candidates {
+    if {![dict exists $strengthened $name]} {
+      set previous [flavour $inst SL]
+      if {$previous ne "SL"} {
+        dict set round_swaps $name [list $inst $previous]
       }
     }
   }
@@ -172,17 +176,17 @@ for {set round 1} {$round <= 10} {incr round} {
 # where the setup rounds did not reach the margin.
 for {set round 1} {$round <= 5} {incr round} {
   set setup_floor [expr {min($setup_margin, [sta::format_time [sta::worst_slack_scene $slow max] 3])}]
-  set round_swaps {}
+  set candidates {}
   foreach corner {slow fast} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-      dict for {name inst} [path_cells $path_end] {
-        if {![dict exists $round_swaps $name]} {
-          set previous [flavour $inst R]
-          if {$previous ne "R"} {
-            dict set round_swaps $name [list $inst $previous]
-          }
-        }
-      }
+      set candidates [dict merge $candidates [path_cells $path_end]]
+    }
+  }
+  set round_swaps {}
+  dict for {name inst} $candidates {
+    set previous [flavour $inst R]
+    if {$previous ne "R"} {
+      dict set round_swaps $name [list $inst $previous]
     }
   }
   if {![dict size $round_swaps]} {
