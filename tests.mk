@@ -23,14 +23,23 @@ ci: model_test bench mutants place early check_placement
 # SIGN-OFF
 # The full sign-off rebuilds the layout to GDS, then runs the sign-off command and the project's
 # own checks. Every part runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: route_fix eco eco_synth
+# The frozen design's sign-off runs while the ECO is built from its database; the own checks
+# follow one at a time, since they share work folders. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+.PHONY: signoff_frozen signoff_eco
+
+signoff:
 	status=0; \
-	signoff run signoff/cpr.toml $(SIGNOFF_FLAGS) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/cpr_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff_frozen signoff_eco || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory own_checks_eco || status=1; \
 	exit $$status
+
+signoff_frozen: route_fix
+	signoff run signoff/cpr.toml $(SIGNOFF_FLAGS) --out build/signoff/full -j $(SIGNOFF_JOBS)
+
+signoff_eco: eco eco_synth
+	signoff run signoff/cpr_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco -j $(SIGNOFF_JOBS)
 
 # The project's own checks on the final layout and netlist, each run even when another fails.
 own_checks:

@@ -10,18 +10,28 @@ The ECO stage
 -------------
 
 ``make eco`` (``eco/eco.mk``) copies the frozen database of the route fix (``fixed/6_final.odb``
-with ``6_1_fill.sdc``) into the flow variant ``eco`` and runs one extraction, one change session
-and a second extraction:
+with ``6_1_fill.sdc``) into the flow variant ``eco`` and runs two change sessions, each on the
+extraction of the database before it:
 
-- ``eco/extract.tcl`` extracts the database with the kit's scaled rules and the kit's cut
+- ``eco/extract.tcl`` extracts a database with the kit's scaled rules and the kit's cut
   resistances, writes the SPEF, reads it for the slow and the fast corner and writes the timing
   figures of the database (``STAGE.timing``);
-- ``eco/eco.tcl`` reads the database and that SPEF, replaces the banned cells, sizes the memory
-  clock buffers up to ``BUFx12f``, repairs slew, capacitance, setup and hold with the banned
-  cells as don't-use, places the new and changed cells with every other cell locked, and routes
-  every signal net again on new guides.
+- ``eco/eco.tcl`` (first round) reads the frozen database and its SPEF, replaces the banned
+  cells, sizes the memory clock buffers up to ``BUFx12f``, repairs slew, capacitance, setup and
+  hold with the banned cells as don't-use, places the new and changed cells with every other
+  cell locked, and routes every signal net again on new guides (``6_eco_1.odb``);
+- ``eco/eco_repair.tcl`` (second round) reads the first round's database and its own
+  extraction, so that every untouched net keeps its routed parasitics, and repairs setup on
+  the paths within ``ECO_SETUP_MARGIN`` (5 ps) of failing: a cell takes SLVT, or, already in
+  SLVT, the next drive of its function, and each change is kept only if it lowers the total
+  negative slack without lowering the worst slack. It then repairs slew misses, takes data cells
+  on hold misses to RVT, keeps the SLVT share at 27%, places the resized cells with every other
+  cell locked, and routes again only the nets of cells that moved or changed footprint
+  (``6_1_fill.odb``). If the incremental route stops on a pin without access point (DRT-1231),
+  that pin's net loses its wires too and the route runs again, and after four such stops every
+  signal net is routed again.
 
-The second extraction times the result. The flow's final report and GDS steps then run on
+The last extraction times the result. The flow's final report and GDS steps then run on
 ``6_1_fill.odb`` of the variant, and ``eco/count_changes.py`` compares the result with the
 frozen database.
 
@@ -56,7 +66,7 @@ master.
    * - ``XOR2xp5``, ``XNOR2xp5``
      - ``XOR2x2``, ``XNOR2x2``
    * - ``A2O1A1Ixp33``
-     - ``AO21x1`` (A1, A2, B) into ``NAND2xp5`` with C
+     - ``AND2x2`` (A1, A2) into ``OAI21xp5`` with B and C
    * - ``AOI333xp33``, ``OAI333xp33``
      - ``AO333x1`` or ``OA333x1`` into ``INVx1``
 

@@ -1,7 +1,9 @@
 # ECO
-# The kit update reaches the frozen routed database as an ECO in the flow variant 'eco'. One
-# round replaces the banned cells, repairs timing and limits on the extracted parasitics, places
-# what changed and routes the signal nets again; a second extraction times the result.
+# The kit update reaches the frozen routed database as an ECO in the flow variant 'eco'. The first
+# round replaces the banned cells, repairs timing and limits on the frozen database's extracted
+# parasitics, places what changed and routes the signal nets again. Its own extraction then
+# feeds a second round, which repairs on the routed ECO's parasitics and routes again only the
+# nets that it changes; a last extraction times the result.
 ECO_START ?= $(FIXED_RESULTS)/6_final.odb
 ECO_START_SDC ?= $(FIXED_RESULTS)/6_1_fill.sdc
 ECO_AFTER ?= $(STAMPS)/fix-$(FIX_HASH)
@@ -10,11 +12,14 @@ ECO_SET_RC ?= $(ECO_KIT)/setRC.tcl
 ECO_RCX_RULES ?= $(ECO_KIT)/rcx_patterns.rules
 ECO_DONT_USE ?= $(ECO_KIT)/dont_use.txt
 ECO_THREADS ?= 14
+# The second round's setup margin, for the nets that it routes again.
+ECO_SETUP_MARGIN ?= 5
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cpr/$(ECO_VARIANT)
 ECO_INPUTS := $(ECO_SET_RC) $(ECO_RCX_RULES) $(ECO_DONT_USE)
 
-ECO_HASH := $(call hash,$(FIX_HASH) $(ECO_START) $(ECO_INPUTS),eco/eco.tcl eco/extract.tcl eco/count_changes.py $(wildcard $(ECO_INPUTS)))
+ECO1_HASH := $(call hash,$(FIX_HASH) $(ECO_START) $(ECO_INPUTS),eco/eco.tcl eco/extract.tcl $(wildcard $(ECO_INPUTS)))
+ECO_HASH := $(call hash,$(ECO1_HASH) $(ECO_SETUP_MARGIN),eco/eco_repair.tcl eco/extract.tcl eco/count_changes.py)
 
 ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \
 	NUM_CORES=$(ECO_THREADS) \
@@ -22,11 +27,13 @@ ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \
 	RCX_RULES=$(ECO_RCX_RULES) \
 	ECO_RCX_RULES=$(ECO_RCX_RULES) \
 	ECO_DONT_USE=$(ECO_DONT_USE) \
-	ECO_THREADS=$(ECO_THREADS)
+	ECO_THREADS=$(ECO_THREADS) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 # extract.tcl writes STAGE.spef and STAGE.timing, eco.tcl reads them and writes the next stage.
 eco_extract = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/extract.tcl) ECO_STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_extract
 eco_round = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
+eco_repair = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
 eco_count = openroad -no_init -no_splash -exit -python eco/count_changes.py \
 	--start $(ECO_START) --eco $(ECO_RESULTS)/6_final.odb --banned $(ECO_DONT_USE) \
 	--report $(ECO_RESULTS)/6_eco_count.txt
@@ -35,16 +42,24 @@ eco_count = openroad -no_init -no_splash -exit -python eco/count_changes.py \
 
 eco: $(STAMPS)/$(ECO_VARIANT)-$(ECO_HASH)
 
-$(STAMPS)/$(ECO_VARIANT)-$(ECO_HASH): | $(ECO_AFTER)
+# The first round is a stage of its own, so that a change to the second round starts from its
+# database.
+$(STAMPS)/$(ECO_VARIANT)_1-$(ECO1_HASH): | $(ECO_AFTER)
 	@for file in $(ECO_INPUTS) $(ECO_START) $(ECO_START_SDC); do \
 		test -s $$file || { echo "eco: $$file is missing"; exit 1; }; \
 	done
 	mkdir -p $(ECO_RESULTS) $(STAMPS)
-	rm -f $(ECO_RESULTS)/6_*
+	rm -f $(ECO_RESULTS)/6_* $(STAMPS)/$(ECO_VARIANT)-*
 	cp $(ECO_START) $(ECO_RESULTS)/6_eco_start.odb
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_eco_start.sdc
 	$(call eco_extract,6_eco_start)
-	$(call eco_round,6_eco_start,6_1_fill)
+	$(call eco_round,6_eco_start,6_eco_1)
+	$(call eco_extract,6_eco_1)
+	rm -f $(STAMPS)/$(ECO_VARIANT)_1-* && touch $@
+
+$(STAMPS)/$(ECO_VARIANT)-$(ECO_HASH): | $(STAMPS)/$(ECO_VARIANT)_1-$(ECO1_HASH)
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_RESULTS)/6_eco_count.txt
+	$(call eco_repair,6_eco_1,6_1_fill)
 	$(call eco_extract,6_1_fill)
 	$(ECO_ORFS) do-6_report do-gds
 	$(eco_count)

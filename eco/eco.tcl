@@ -48,9 +48,12 @@ set swaps {
   XNOR2xp5 XNOR2x2
 }
 # Each split names its front cell with a pin map, then its output gate, whose input @ is the
-# front cell's output.
+# front cell's output. A2O1A1Ixp33 became AO21x1 into NAND2xp5 in run eco-1, where seven such
+# pairs on the worst path (a carry chain of the least-squares mapper) took 83 ps from its frozen
+# slack; as AND2x2 into OAI21xp5 its B and C inputs pass one inverting stage, as in the cell it
+# replaces, and A1 and A2 a strong AND.
 set splits {
-  A2O1A1Ixp33 {AO21x1 {A1 A1 A2 A2 B B} NAND2xp5 {A @ B C}}
+  A2O1A1Ixp33 {AND2x2 {A A1 B A2} OAI21xp5 {A1 @ A2 B B C}}
   AOI333xp33 {AO333x1 {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2 C3 C3} INVx1 {A @}}
   OAI333xp33 {OA333x1 {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2 C3 C3} INVx1 {A @}}
 }
