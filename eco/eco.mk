@@ -14,12 +14,14 @@ ECO_DONT_USE ?= $(ECO_KIT)/dont_use.txt
 ECO_THREADS ?= 14
 # The second round's setup margin, for the nets that it routes again.
 ECO_SETUP_MARGIN ?= 5
+# The second round's setup repair stops after this many minutes.
+ECO_REPAIR_MINUTES ?= 25
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cpr/$(ECO_VARIANT)
 ECO_INPUTS := $(ECO_SET_RC) $(ECO_RCX_RULES) $(ECO_DONT_USE)
 
 ECO1_HASH := $(call hash,$(FIX_HASH) $(ECO_START) $(ECO_INPUTS),eco/eco.tcl eco/extract.tcl $(wildcard $(ECO_INPUTS)))
-ECO_HASH := $(call hash,$(ECO1_HASH) $(ECO_SETUP_MARGIN),eco/eco_repair.tcl eco/extract.tcl eco/count_changes.py)
+ECO_HASH := $(call hash,$(ECO1_HASH) $(ECO_SETUP_MARGIN) $(ECO_REPAIR_MINUTES),eco/eco_repair.tcl eco/extract.tcl eco/count_changes.py)
 
 ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \
 	NUM_CORES=$(ECO_THREADS) \
@@ -28,7 +30,8 @@ ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \
 	ECO_RCX_RULES=$(ECO_RCX_RULES) \
 	ECO_DONT_USE=$(ECO_DONT_USE) \
 	ECO_THREADS=$(ECO_THREADS) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_REPAIR_MINUTES=$(ECO_REPAIR_MINUTES)
 
 # extract.tcl writes STAGE.spef and STAGE.timing, eco.tcl reads them and writes the next stage.
 eco_extract = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/extract.tcl) ECO_STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_extract

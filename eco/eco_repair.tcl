@@ -211,7 +211,7 @@ set hold_guard 20.0
 # (setup WNS read -454 ps in the loop and -18.6 ps afterwards, where a round without them read
 # the same slack incrementally and after the parasitics were read again). Hold slack is read
 # before a round and checked after it, and a round that breaks hold is taken back whole. The
-# rounds stop after 25 minutes.
+# rounds stop after ECO_REPAIR_MINUTES (25 unless told).
 proc setup_tns {} {
   return [sta::total_negative_slack_scene_cmd $::slow max]
 }
@@ -219,7 +219,8 @@ set hold_floor [expr {min(0.0, [hold_wns])}]
 set tried {}
 set changes 0
 set started [clock seconds]
-for {set round 1} {$round <= 12 && [clock seconds] - $started < 1500} {incr round} {
+set time_limit [expr {60 * $::env(ECO_REPAIR_MINUTES)}]
+for {set round 1} {$round <= 12 && [clock seconds] - $started < $time_limit} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -slack_max $margin]
   if {![llength $paths]} {
     break
@@ -240,7 +241,7 @@ for {set round 1} {$round <= 12 && [clock seconds] - $started < 1500} {incr roun
   set round_changes {}
   set taken_back 0
   dict for {name inst} $eligible {
-    if {[clock seconds] - $started >= 1500} {
+    if {[clock seconds] - $started >= $time_limit} {
       break
     }
     set previous [[$inst getMaster] getName]
@@ -475,8 +476,9 @@ set route_log $::env(LOG_DIR)/${stage}_repair_route.log
 set routed 0
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
   file delete -force $route_log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_repair_drc.rpt \
-      -verbose 1 -drc_report_iter_step 1 {*}$arguments}} message]} {
+  set command [list detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_repair_drc.rpt \
+    -verbose 1 -drc_report_iter_step 1 {*}$arguments]
+  if {![catch {tee -file $route_log $command} message]} {
     set routed 1
     break
   }
