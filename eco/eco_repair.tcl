@@ -493,9 +493,16 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     error "eco repair: the route stopped with DRT-1231 and $route_log names no pin"
   }
   foreach {line pin} $pins {
-    set pin [string map {\\ {}} $pin]
+    # The database keeps the escapes of the netlist's names; the router's message may or may not.
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]]
+    }
     if {$inst eq "NULL"} {
       error "eco repair: no instance for the pin $pin that the router names"
     }
