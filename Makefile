@@ -18,7 +18,9 @@ STAMPS := $(FLOW_WORK)/stamps
 # which has no scan twin.
 DONT_USE := SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS_VARIANT = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+# The flow's own targets run one at a time, also under make -j: do-6_report and do-gds in one call
+# ran side by side under make signoff's -j2, and the GDS step found no DEF.
+ORFS_VARIANT = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) \
