@@ -36,11 +36,14 @@ patch = "tests/faults/packet_pipe_reset.patch"
 command = "make reset_x"
 says = "RESET X FAIL: control output unknown after reset"
 
+# The swap takes two neighbours of one chain. Whether the check then reports a broken chain or
+# flip-flops left off every chain depends on the chain order, which follows placement (run
+# full-3: "2 flip-flops are on no chain"), so the expected message is the failure line alone.
 [[fault]]
 name = "scan_si_swap"
 build = "python3 tests/faults/damage_scan.py swap build/flow/results/asap7/cpr/fixed/6_final.v"
 command = "make scan_shift"
-says = "SCAN SHIFT FAIL: chain"
+says = "SCAN SHIFT FAIL"
 needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
 
 [[fault]]
