@@ -162,3 +162,37 @@ budget::
 
 The hand-off views were built from this database and read back (``make views_check``, all
 items pass).
+
+Trials of a second round on this database
+-----------------------------------------
+
+``eco/eco_repair.tcl`` was tried on a copy of this database (``6_1_fill`` as ``6_eco_1``, flow
+variant ``eco2dev``, six threads). The copy's SPEF was extracted before the split nets were
+renamed, so the 1,136 split nets had no parasitics in these trials, and their figures are
+optimistic by that much. In order:
+
+- The resizer's ``repair_timing`` stopped with RSZ-0074 (no tree from the global routes) with
+  the first round's guides and after a new global route, and with buffering left out of its
+  moves; without a global route loaded it crashed in the router's callbacks on the first
+  resize. The round therefore makes its own changes.
+- Changes a whole round at a time made setup worse (-40.9 ps before, -68.9 ps after a round of
+  1,402), and hold queries between changes left the incremental timing inconsistent (-454 ps
+  read in the loop, -18.6 ps afterwards). A single upsize on the worst path
+  (``_56454_``, AOI21xp5 to AOI21x1 in SLVT) took that path from -40.9 to -14.4 ps.
+- Kept one change at a time, only when the total negative slack falls, with hold read before
+  and checked after each round, four rounds took setup from -40.9 ps (TNS -1,060 ps) to
+  -15.6 ps (TNS -18.4 ps), hold unchanged at +15.8 / +9.9 ps, 183 cells changed::
+
+      Setup round 1: 40 paths under 5 ps, 114 changes kept, 398 taken back, setup WNS -23.7 ps, TNS -244.0 ps
+      Setup round 2: 40 paths under 5 ps, 58 changes kept, 348 taken back, setup WNS -20.9 ps, TNS -31.4 ps
+      After the repair, on the extracted parasitics: setup WNS -15.6 ps, TNS -18.4 ps at SS
+
+  Its route (252 nets) was not reached in that trial, because the route command was passed to
+  ``tee`` in a form that it rejects.
+- With the repair cut to two minutes, the incremental route of 114 nets stopped 15 minutes into
+  its first pass with DRT-1231 on ``coefficient_pipe\[0\]\[76\]$_DFF_P_/SE``, an untouched
+  flip-flop, as in the first attempt above. The retry then failed to find the instance (the
+  database keeps the escaped name); with that fixed, the retry routed the pin's net
+  (``net10111``, a scan-enable buffer net) again and passed the point where the route had
+  stopped. That trial was ended before its route finished, to free the machine for the ECO on
+  run full-3's database, so no extracted figure after a second round exists yet.

@@ -21,65 +21,75 @@ the frozen routed database.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not made. The frozen design (run full-2)
-passes every check of the sign-off that can run, but two classes stay open:
+The block is not signed off, and release 1.0 is not made. The frozen design was rebuilt from a
+clean checkout and signed off by `make signoff` (run full-3, [runs/full-3](runs/full-3/record.rst)):
+setup +26.0 ps and hold +1.3 ps at the sign-off corners, with 25 checks passing. Open for the
+frozen design:
 
-- Power and static drop. The specification's limits bring each memory to its 1.5 mW budget by
-  a negative added power, which `signoff` 1.6d refuses, so its power and ir checks cannot run.
+- Routing: four M1 spacing markers at two `A2O1A1Ixp33` cells, between the wires on their C
+  input and Y output. The router's own check ended at zero, and the frozen flow has no stage
+  that routes nets again after the route; the kit-update ECO replaces every such cell.
+- Clock slew at TT: the memory clock buffers are now BUFx12f and within the limit, but 17 tree
+  pins below the window sums' clock gates read up to 73.3 ps against 60 ps (four attempts
+  recorded). The fault `layout_clock_weak` cannot pass its clean run while this stays open.
+- Power and static drop: the specification brings each memory to its 1.5 mW budget by a
+  negative added power, which `signoff` 1.6d refuses, so its power and ir checks cannot run.
   This is listed as a fault of the command, and the project's own `make ir_budget` stands in:
-  1.55% on VDD and 1.54% on VSS against 2.5%.
-- Clock slew inside the frozen tree at TT: the outputs of the ten memory clock buffers read
-  68.1 ps against 60 ps. Register and memory clock pins reach 51.6 ps. The ECO sizes these
-  buffers up; the frozen tree keeps them, with three attempts recorded.
+  1.38% on VDD and 1.31% on VSS against 2.5%.
 
-Each stands in [signoff/pending](signoff/pending). The kit-update ECO (run eco-1) is
-described below with its own status.
+Hold at +1.3 ps is thin: the route fix's setup swaps, which keep 25 ps of setup for the ECO,
+are taken back only when hold turns negative. Each open item stands in
+[signoff/pending](signoff/pending) with its cause.
 
 RTL freeze: the RTL is frozen at commit 328dd0b. An RTL change needs a reason from a report, a
 review or a failing test.
 
-![Routed layout of the frozen design, run full-2](runs/full-2/cpr_final.png)
+![Routed layout of the frozen design, run full-3](runs/full-3/cpr_final.png)
 
 ## Kit-update ECO
 
 `make kit` applies the kit update to copies of the installed views, and `make eco` takes it on
-the frozen database of run full-2: 11,736 banned cells swapped to the next drive, 1,136
-`A2O1A1Ixp33` split into `AO21x1` and `NAND2xp5`, the memory clock buffers sized up to
-`BUFx12f`, repair at the raised capacitance, and a new detailed route of every signal net.
-The ECO database (run eco-1) holds no banned cell, changes 0.21% of the instances beyond the
-replacements, and keeps outline, pins and macros. It is not signed off: at the raised
-capacitance it misses setup at SS by 46.4 ps on 150 endpoints and two pins exceed the slew
-limit; equivalence with the frozen RTL's synthesis, gate-level simulation, routing, DRC and LVS
-pass. The frozen database itself starts at -6.2 ps there. A second repair round on the
-extracted parasitics is the next step (runs/eco-1, [doc/eco.rst](doc/eco.rst)).
+the frozen database in two rounds: the first swaps the banned cells to the next drive, splits
+`A2O1A1Ixp33` into `AND2x2` and `OAI21xp5` and the 333 cells into an AND-OR and an inverter,
+repairs at the raised capacitance and routes every signal net again; the second repairs on the
+first round's own extraction, keeping only changes that lower the total negative slack, and
+routes again only the nets it changes ([doc/eco.rst](doc/eco.rst)).
+
+The last completed ECO is run eco-1 (one round, on run full-2's database, with the older split):
+no banned cell, 0.21% of the instances changed beyond the replacements, outline, pins and macros
+kept, equivalence, gate-level simulation, routing, DRC and LVS passing, but setup missed by
+46.4 ps at SS on 150 endpoints and two slew pins over the limit. The two-round ECO on run
+full-3's database was running when this was written: the frozen database starts there at
++6.3 ps of setup at the raised capacitance (run eco-1's start: -6.2 ps), and a trial of the
+second round on run eco-1's database took the extracted setup from -40.9 ps to -15.6 ps before
+its route ([runs/eco-1](runs/eco-1/record.rst)).
 
 ## Targets and results
 
-Frozen design: run full-2 (RTL 328dd0b, flow 8f442cc), `signoff run signoff/cpr.toml` and the
-own checks on the route fix's database. ECO: run eco-1 (database of commit 58f0479, sign-off
-configuration of commit 1ce4645), `signoff run signoff/cpr_eco.toml` and the own checks on the
-ECO database at the raised capacitance. These are the commands that `make signoff` runs, run one
-at a time on databases that make built; `make signoff` itself was not run end to end. Slack is
-at SS with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
+Frozen design: run full-3, `make signoff` in a build folder that started empty (RTL 328dd0b,
+flow and sign-off configuration of commit 8540ed6, faults again at c51c8c5), the sign-off and
+the own checks on the route fix's database. ECO: run eco-1 (database of commit 58f0479,
+sign-off configuration of commit 1ce4645). Slack is at SS with 5% OCV and 28 ps of setup and
+8 ps of hold uncertainty.
 
-| Target | Frozen design (full-2) | ECO (eco-1) | Source |
+| Target | Frozen design (full-3) | ECO (eco-1) | Source |
 |---|---|---|---|
-| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +16.6 ps | -46.4 ps on 150 endpoints, TNS -1,397 ps (open) | sign-off slack |
-| Hold at SS and FF | +7.9 ps at SS, +6.7 ps at FF | +25.9 ps at SS, +9.9 ps at FF | sign-off slack |
-| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; 24.3 ps of skew (47 ps allowed) | met; 24.3 ps of skew | sign-off clocks |
-| Clock slew at most 60 ps at TT, every pin of the tree | 41.0 ps at register pins (sign-off); 68.1 ps at the memory clock buffers' outputs (open) | 42.8 ps at register pins (sign-off); 59.7 ps at every pin of the tree | sign-off clocks, make check_layout |
-| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6 | 55,613 cells after the ECO, 6,683 um2 | sign-off size |
+| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +26.0 ps | -46.4 ps on 150 endpoints, TNS -1,397 ps (open) | sign-off slack |
+| Hold at SS and FF | +1.3 ps | +25.9 ps at SS, +9.9 ps at FF | sign-off slack |
+| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; port registers within 27.9 ps of the mean at SS (47.1 ps allowed) | met; 24.3 ps of skew | sign-off clocks, make check_layout |
+| Clock slew at most 60 ps at TT, every pin of the tree | 44.9 ps at register and macro clock pins; 73.3 ps on 17 tree pins below the window sums' clock gates (open) | 42.8 ps at register pins (sign-off); 59.7 ps at every pin of the tree | sign-off clocks, make check_layout |
+| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6; 53,896 after routing, 6,223 um2 | 55,613 cells after the ECO, 6,683 um2 | sign-off size |
 | Four symbols per cycle | 4.0 in the workload run | same RTL | sign-off bench |
 | SLVT at most 28% of cells | 27.0% | 27.0% | make check_layout |
 | Starting utilization 51%, outline 2:3, die at most 16,470 um2 | 0.512, core 102.6 x 153.9 um, die 16,462 um2 | unchanged | make check_layout, sign-off goals |
-| One third of M7 free for the chip | 1,458 of 1,603 tracks free, all of the six stripes | 1,419 of 1,603 free, all of the six stripes | make check_layout |
+| One third of M7 free for the chip | 1,457 of 1,603 tracks free, all of the six stripes | 1,419 of 1,603 free, all of the six stripes | make check_layout |
 | Signals on M1 to M7, supply on M8 and M9 | met | met | sign-off routing |
-| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.55%, VSS 1.54% (own check; the sign-off's is open) | VDD 1.67%, VSS 1.57% (own check) | make ir_budget |
+| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.31% (own check; the sign-off's is open) | VDD 1.67%, VSS 1.57% (own check) | make ir_budget |
 | Full scan, 16 chains | 16 chains of 297 and 298; shift simulation passes | shift simulation passes on the ECO netlist | make check_placement, make scan_shift |
 | No unknown output after reset | none on the RTL; on the netlist no unknown control output, and known, equal outputs from three power-up states | the same on the ECO netlist | make reset_x, make reset_x_gates |
-| Routing, DRC, LVS | 0 router markers, 0 deck markers beyond the stock classes, LVS clean by the kit's trace | the same | sign-off |
+| Routing, DRC, LVS | 4 M1 spacing markers (open); DRC and LVS pass | 0 router markers, DRC and LVS pass | sign-off |
 | Coverage and mutants | 100% of lines and branches; every mutant caught | same RTL | sign-off, in CI |
-| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,872 banned instances (before the ECO) | 0 banned; 115 of 54,468 instances (0.21%) changed beyond the replacements; macros, outline and pins unchanged | make eco_count |
+| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,918 banned instances (11,782 to swap, 1,136 to split; ECO log) | 0 banned; 115 of 54,468 instances (0.21%) changed beyond the replacements; macros, outline and pins unchanged | make eco_count |
 
 ## Sign-off
 
@@ -88,8 +98,9 @@ The sign-off is the machine's `signoff` command with the locked limits:
 [signoff/cpr_eco.toml](signoff/cpr_eco.toml) for the ECO, which reads the kit update's Liberty
 copies (without the banned cells) and extraction rules, and holds ports, pins and outline to
 the frozen database. `make signoff` rebuilds the frozen design from a clean
-checkout to GDS, applies the kit update, runs the ECO, then runs both sign-offs and the
-project's own checks on both databases, and fails if any of them fails. The own checks cover
+checkout to GDS, applies the kit update, runs the ECO while the frozen design's sign-off runs,
+then the ECO's sign-off and the project's own checks on both databases, and fails if any of
+them fails. The own checks cover
 what the command does not measure, or cannot run here:
 
 - `make scan_shift`: a shift simulation in Icarus through all 16 chains of the final netlist;

@@ -1,7 +1,7 @@
 # Runs
 
 One row per run that decided something. runs/signoff.csv holds the main figures of the last
-full sign-offs, written by `signoff run signoff/cpr.toml --record` (run full-2, route fix) and
+full sign-offs, written by `signoff run signoff/cpr.toml --record` (run full-3, route fix) and
 `signoff run signoff/cpr_eco.toml --record` (run eco-1).
 Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the memories and
 28 ps of setup uncertainty, with ideal clocks before the tree. Routed runs give the sign-off's figures: setup at SS and the worst hold over SS and FF.
@@ -16,3 +16,4 @@ Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the me
 | full-2 | 328dd0b (RTL), 8f442cc (flow) | floorplan to GDS, route fix, full sign-off | +16.6 | 0 | +7.9 / +6.7 | 0 at global route | 0 router, 0 deck | cells 6,206, core 15,790 (54.9% with macros) | [full-2/record.rst](full-2/record.rst) |
 | eco-1, first attempt | 2a998c4 | ECO round one, detailed route stopped with DRT-1231 after 105 minutes | -6.2 (start at the raised capacitance) | -6.2 | +7.9 / +7.1 (start) | | 1,721 after the second pass | | [eco-1/record.rst](eco-1/record.rst) |
 | eco-1 | 1ce4645 | ECO: replacements, repair, full detailed route, count, views, full sign-off | -46.4 | -1,397 | +25.9 / +9.9 | | 0 router | cells 6,683 (57.2% with macros) | [eco-1/record.rst](eco-1/record.rst) |
+| full-3 | 328dd0b (RTL), 8540ed6 (flow), c51c8c5 (faults) | `make signoff` from an empty build folder: synthesis to GDS, route fix, frozen sign-off | +26.0 | 0 | +1.3 (worst of SS and FF) | 0 at global route | 4 M1 spacing markers (open), 0 deck | cells 6,223 um2 (sign-off), 53,896 logic cells | [full-3/record.rst](full-3/record.rst) |
