@@ -161,3 +161,21 @@ Own checks
   limit 2.5%.
 
 The layout picture is ``cpr_final.png`` in this folder (``make layout_image``).
+
+Release run
+-----------
+
+``signoff run signoff/cpr.toml --release --out build/signoff/release_cpr`` (five jobs, commit
+b9395cb) on the same database, where no pending row may stand::
+
+    ERROR power        0 of 1 items passed
+    ERROR ir           0 of 1 items passed
+    FAIL  routing      5 of 6 items passed
+    ERROR faults       9 of 10 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL cpr (not signed off): 26 passed; failed: routing, power, ir, faults;
+    not applicable: frozen, antenna, rebuilt, levels
+
+The four failures are the open rows of signoff/pending: the tool's refusal of the memory power
+(power and ir), the M1 spacing markers (routing) and the clock-slew fault's clean run (faults).
+Release 1.0 is therefore not made.
