@@ -298,11 +298,13 @@ for {set round 1} {$round <= 2} {incr round} {
   set drivers {}
   foreach pin $pins {
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      # The database's name, with the netlist's escapes, as the setup rounds use it; a name
+      # from the timer lacks them, and findInst did not find such a driver in run eco-2.
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
     }
   }
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
+  dict for {name inst} $drivers {
     set next [stronger $inst]
     if {$next ne ""} {
       puts "$name: [[$inst getMaster] getName] to $next for the slew limit"
