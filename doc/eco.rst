@@ -152,10 +152,34 @@ capacitance (runs/eco-1).
      -
      - 115 of 54,468 (0.21%)
 
-The ECO database meets the kit update's structural terms: no banned instance, outline, pins and
-macros unchanged, and 0.21% of the instances changed beyond the replacements. It misses setup
-at the raised capacitance. The repair before the route saw the frozen database's parasitics on
-untouched nets and estimates on the rest, and the new route changed the wiring of every net. A
-second round of repair on the extracted parasitics, with an incremental route of the nets that
-it changes, is the next step; it was not run. Threshold-voltage swaps alone reached -14.6 ps in
-a trial (runs/eco-1).
+The ECO database of run eco-1 meets the kit update's structural terms: no banned instance,
+outline, pins and macros unchanged, and 0.21% of the instances changed beyond the replacements.
+It misses setup at the raised capacitance. The repair before the route saw the frozen database's
+parasitics on untouched nets and estimates on the rest, and the new route changed the wiring of
+every net.
+
+Run eco-2 (runs/eco-2) takes the two-round stage to run full-3's frozen database, which starts
+at +6.3 ps of setup at the raised capacitance. By the stage's own extraction at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of run eco-2
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold SS / FF (ps)
+   * - Frozen database, raised capacitance
+     - +6.3
+     - 0
+     - +6.3 / +5.9
+   * - After the first round and its route
+     - -39.3
+     - -1,139
+     - +22.2 / +8.8
+   * - Second round's repair, before its route
+     - -9.6
+     - -9.6
+     - +22.3 / +8.8
+
+The second round's route and the ECO's sign-off were still running when this was written;
+runs/eco-2 holds what was reached.

@@ -55,14 +55,16 @@ repairs at the raised capacitance and routes every signal net again; the second 
 first round's own extraction, keeping only changes that lower the total negative slack, and
 routes again only the nets it changes ([doc/eco.rst](doc/eco.rst)).
 
-The last completed ECO is run eco-1 (one round, on run full-2's database, with the older split):
-no banned cell, 0.21% of the instances changed beyond the replacements, outline, pins and macros
-kept, equivalence, gate-level simulation, routing, DRC and LVS passing, but setup missed by
-46.4 ps at SS on 150 endpoints and two slew pins over the limit. The two-round ECO on run
-full-3's database was running when this was written: the frozen database starts there at
-+6.3 ps of setup at the raised capacitance (run eco-1's start: -6.2 ps), and a trial of the
-second round on run eco-1's database took the extracted setup from -40.9 ps to -15.6 ps before
-its route ([runs/eco-1](runs/eco-1/record.rst)).
+The last ECO with a sign-off is run eco-1 (one round, on run full-2's database, with the older
+split): no banned cell, 0.21% of the instances changed beyond the replacements, outline, pins
+and macros kept, equivalence, gate-level simulation, routing, DRC and LVS passing, but setup
+missed by 46.4 ps at SS on 150 endpoints and two slew pins over the limit.
+
+Run eco-2 takes both rounds to run full-3's database ([runs/eco-2](runs/eco-2/record.rst)). By
+the stage's own extraction at SS it starts at +6.3 ps, reads -39.3 ps after the first round and
+-9.6 ps (one endpoint) after the second round's repair. The second round's incremental route,
+the ECO's sign-off and the views of its database had not finished when this was written, so the
+ECO column below still gives run eco-1.
 
 ## Targets and results
 
