@@ -76,7 +76,19 @@ the second with DRT-1231 on a flip-flop's data pin that the round had not touche
     [ERROR DRT-1231] Pin g_stream\[3\].g_lane\[3\].u_lane.x\[7\]$_DFF_P_/D does not have access point
     Route attempt 1 stopped at g_stream\[3\].g_lane\[3\].u_lane.x\[7\]$_DFF_P_/D: net g_stream\[3\].g_lane\[3\].u_lane.x_sum\[16\] is routed again
 
-The retry routed that net again as well; its first pass ended with 1,207 violations. Each
-attempt repeats the router's pin access and first pass (about 20 minutes on fourteen threads).
-The route, the last extraction, the change count, the ECO's sign-off and the views had not
-finished when this record was written.
+The retry routed that net again as well; its first pass ended with 1,207 violations, and the
+second attempt stopped in the same way on another untouched flip-flop's data pin::
+
+    [ERROR DRT-1231] Pin u_ls_mapper.captured\[3\]\[20\]$_DFF_P_/D does not have access point
+    Route attempt 2 stopped at u_ls_mapper.captured\[3\]\[20\]$_DFF_P_/D: net g_stream\[3\].u_select_unwrap.turns\[8\] is routed again
+
+Each attempt repeats the router's pin access and first pass (about 20 minutes on fourteen
+threads), and each stopped on a different pin of a cell that the round had not changed (a scan
+enable in the trials on run eco-1, two data pins here). A third attempt was running when the
+session ended, and after a fourth the stage routes every signal net again (about 55 minutes in
+run eco-1). The route, the last extraction, the change count, the ECO's sign-off and the views
+were not reached.
+
+The incremental route is the weak part of the second round: a route of the whole database on
+its guides, as the first round does, completed in run eco-1 without a pin-access stop, and the
+trials do not show which wires block the access points that the incremental route misses.

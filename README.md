@@ -62,9 +62,10 @@ missed by 46.4 ps at SS on 150 endpoints and two slew pins over the limit.
 
 Run eco-2 takes both rounds to run full-3's database ([runs/eco-2](runs/eco-2/record.rst)). By
 the stage's own extraction at SS it starts at +6.3 ps, reads -39.3 ps after the first round and
--9.6 ps (one endpoint) after the second round's repair. The second round's incremental route,
-the ECO's sign-off and the views of its database had not finished when this was written, so the
-ECO column below still gives run eco-1.
+-9.6 ps (one endpoint) after the second round's repair. The second round's incremental route
+stopped twice with DRT-1231 on pins of untouched flip-flops and was in its third attempt when
+the session ended, so run eco-2 has no routed database, sign-off or views, and the ECO column
+below still gives run eco-1.
 
 ## Targets and results
 
