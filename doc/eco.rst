@@ -182,5 +182,5 @@ at +6.3 ps of setup at the raised capacitance. By the stage's own extraction at 
      - +22.3 / +8.8
 
 The second round's incremental route stopped twice with DRT-1231 on pins of flip-flops that the
-round had not changed, and was in its third attempt when the session ended; run eco-2 has no
+round had not changed, and was in its third attempt when this session's work stopped; run eco-2 has no
 routed second-round database and no sign-off (runs/eco-2).

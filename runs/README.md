@@ -17,3 +17,4 @@ Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the me
 | eco-1, first attempt | 2a998c4 | ECO round one, detailed route stopped with DRT-1231 after 105 minutes | -6.2 (start at the raised capacitance) | -6.2 | +7.9 / +7.1 (start) | | 1,721 after the second pass | | [eco-1/record.rst](eco-1/record.rst) |
 | eco-1 | 1ce4645 | ECO: replacements, repair, full detailed route, count, views, full sign-off | -46.4 | -1,397 | +25.9 / +9.9 | | 0 router | cells 6,683 (57.2% with macros) | [eco-1/record.rst](eco-1/record.rst) |
 | full-3 | 328dd0b (RTL), 8540ed6 (flow), c51c8c5 (faults) | `make signoff` from an empty build folder: synthesis to GDS, route fix, frozen sign-off | +26.0 | 0 | +1.3 (worst of SS and FF) | 0 at global route | 4 M1 spacing markers (open), 0 deck | cells 6,223 um2 (sign-off), 53,896 logic cells | [full-3/record.rst](full-3/record.rst) |
+| eco-2 | 8540ed6 (first round), 61a6dbb (second round) | two-round ECO on run full-3: first round routed; second round repaired, its incremental route stopped twice with DRT-1231 and was not finished | -39.3 after round one, -9.6 after round two's repair (stage's extraction) | -1,139, -9.6 | +22.3 / +8.8 (stage's extraction) | | 1,207 after the second attempt's first pass | | [eco-2/record.rst](eco-2/record.rst) |
