@@ -84,8 +84,8 @@ second attempt stopped in the same way on another untouched flip-flop's data pin
 
 Each attempt repeats the router's pin access and first pass (about 20 minutes on fourteen
 threads), and each stopped on a different pin of a cell that the round had not changed (a scan
-enable in the trials on run eco-1, two data pins here). A third attempt was running when the
-session ended, and after a fourth the stage routes every signal net again (about 55 minutes in
+enable in the trials on run eco-1, two data pins here). A third attempt was running when this
+session's work stopped, and after a fourth the stage routes every signal net again (about 55 minutes in
 run eco-1). The route, the last extraction, the change count, the ECO's sign-off and the views
 were not reached.
 

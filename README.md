@@ -64,7 +64,7 @@ Run eco-2 takes both rounds to run full-3's database ([runs/eco-2](runs/eco-2/re
 the stage's own extraction at SS it starts at +6.3 ps, reads -39.3 ps after the first round and
 -9.6 ps (one endpoint) after the second round's repair. The second round's incremental route
 stopped twice with DRT-1231 on pins of untouched flip-flops and was in its third attempt when
-the session ended, so run eco-2 has no routed database, sign-off or views, and the ECO column
+this session's work stopped, so run eco-2 has no routed database, sign-off or views, and the ECO column
 below still gives run eco-1.
 
 ## Targets and results
