@@ -21,10 +21,12 @@ the frozen routed database.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not made. The frozen design was rebuilt from a
-clean checkout and signed off by `make signoff` (run full-3, [runs/full-3](runs/full-3/record.rst)):
-setup +26.0 ps and hold +1.3 ps at the sign-off corners, with 25 checks passing. Open for the
-frozen design:
+The block is not signed off, and release 1.0 is not made. The frozen design was rebuilt in a
+build folder that started empty, from a clean clone (`make route_fix kit eco_synth`, then
+`make signoff`), and its sign-off gave SIGNOFF FAIL: 25 checks pass, with setup +26.0 ps and
+hold +1.3 ps, routing and faults fail, and power and ir stay open (run full-3,
+[runs/full-3](runs/full-3/record.rst)). The ECO part of that `make signoff` did not complete
+(below). Open for the frozen design, each with a row in signoff/pending:
 
 - Routing: four M1 spacing markers at two `A2O1A1Ixp33` cells, between the wires on their C
   input and Y output. The router's own check ended at zero, and the frozen flow has no stage
@@ -38,8 +40,8 @@ frozen design:
   1.38% on VDD and 1.31% on VSS against 2.5%.
 
 Hold at +1.3 ps is thin: the route fix's setup swaps, which keep 25 ps of setup for the ECO,
-are taken back only when hold turns negative. Each open item stands in
-[signoff/pending](signoff/pending) with its cause.
+are taken back only when hold turns negative. The rows of [signoff/pending](signoff/pending)
+give each open item's cause and attempts.
 
 RTL freeze: the RTL is frozen at commit 328dd0b. An RTL change needs a reason from a report, a
 review or a failing test.
