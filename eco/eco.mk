@@ -11,7 +11,7 @@ ECO_KIT ?= $(abspath build/kit)
 ECO_SET_RC ?= $(ECO_KIT)/setRC.tcl
 ECO_RCX_RULES ?= $(ECO_KIT)/rcx_patterns.rules
 ECO_DONT_USE ?= $(ECO_KIT)/dont_use.txt
-ECO_THREADS ?= 14
+ECO_THREADS ?= 10
 # The second round's setup margin, for the nets that it routes again.
 ECO_SETUP_MARGIN ?= 5
 # The second round's setup repair stops after this many minutes.

@@ -392,6 +392,7 @@ if {$excess > 0} {
 }
 figures "After the repair, on the extracted parasitics"
 puts "Cells changed by the repair: $changes"
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
 
 # INCREMENTAL GLOBAL ROUTE
 # With the global route loaded during the repair, each swap replaced its nets' extracted
@@ -462,10 +463,11 @@ puts "Cells new, resized or moved: [dict size $changed_insts], nets to route: [d
 global_route -end_incremental
 
 # DETAILED ROUTE
-# A pin without an access point (DRT-1231) stopped incremental ECO routes on run eco-1, on scan
-# enable pins of flip-flops that the ECO had not touched. The route's messages go to a file; the
-# nets of the pins that it names lose their wires too and the route runs again, four times at
-# most. If it still stops, every signal net loses its wires and is routed again on the guides.
+# The incremental route stopped on run eco-2 with DRT-1231 (a pin without an access point) on pins
+# of flip-flops that the repair had not touched, twice in a row, and each attempt repeated pin
+# access and a first pass (about 20 minutes). As in the first round, every signal net now loses
+# its wires and is routed again on the guides, which the incremental global route kept for every
+# net that it did not route again.
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
@@ -474,63 +476,16 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set route_log $::env(LOG_DIR)/${stage}_repair_route.log
-set routed 0
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  file delete -force $route_log
-  set command [list detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_repair_drc.rpt \
-    -verbose 1 -drc_report_iter_step 1 {*}$arguments]
-  if {![catch {tee -file $route_log $command} message]} {
-    set routed 1
-    break
-  }
-  if {![string match "*DRT-1231*" $message]} {
-    error "eco repair: detailed route failed: $message"
-  }
-  set file [open $route_log]
-  set text [read $file]
-  close $file
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {![llength $pins]} {
-    error "eco repair: the route stopped with DRT-1231 and $route_log names no pin"
-  }
-  foreach {line pin} $pins {
-    # The database keeps the escapes of the netlist's names; the router's message may or may not.
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco repair: no instance for the pin $pin that the router names"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco repair: no net on the pin $pin that the router names"
-    }
-    set net [$iterm getNet]
-    puts "Route attempt $attempt stopped at $pin: net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-if {!$routed} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "The incremental route stopped four times: wires destroyed: $destroyed, routing every signal net"
-  detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_repair_drc.rpt -verbose 1 \
-    -drc_report_iter_step 1 {*}$arguments
-}
+puts "Wires destroyed before the detailed route: $destroyed"
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_repair_drc.rpt -verbose 1 \
+  -drc_report_iter_step 1 {*}$arguments
 
 # FILL
 filler_placement $::env(FILL_CELLS)
