@@ -2,8 +2,9 @@
 # The kit update reaches the frozen routed database as an ECO in the flow variant 'eco'. The first
 # round replaces the banned cells, repairs timing and limits on the frozen database's extracted
 # parasitics, places what changed and routes the signal nets again. Its own extraction then
-# feeds a second round, which repairs on the routed ECO's parasitics and routes again only the
-# nets that it changes; a last extraction times the result.
+# feeds a second round (and each later one the round before it), which repairs on the routed
+# ECO's parasitics, places what it changed and routes the signal nets again on their guides; an
+# extraction after each round times it.
 ECO_START ?= $(FIXED_RESULTS)/6_final.odb
 ECO_START_SDC ?= $(FIXED_RESULTS)/6_1_fill.sdc
 ECO_AFTER ?= $(STAMPS)/fix-$(FIX_HASH)
@@ -12,16 +13,29 @@ ECO_SET_RC ?= $(ECO_KIT)/setRC.tcl
 ECO_RCX_RULES ?= $(ECO_KIT)/rcx_patterns.rules
 ECO_DONT_USE ?= $(ECO_KIT)/dont_use.txt
 ECO_THREADS ?= 10
-# The second round's setup margin, for the nets that it routes again.
+# The later rounds' setup margin at SS.
 ECO_SETUP_MARGIN ?= 5
-# The second round's setup repair stops after this many minutes.
+# Each later round's setup repair stops after this many minutes.
 ECO_REPAIR_MINUTES ?= 25
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cpr/$(ECO_VARIANT)
 ECO_INPUTS := $(ECO_SET_RC) $(ECO_RCX_RULES) $(ECO_DONT_USE)
 
-ECO1_HASH := $(call hash,$(FIX_HASH) $(ECO_START) $(ECO_INPUTS),eco/eco.tcl eco/extract.tcl $(wildcard $(ECO_INPUTS)))
-ECO_HASH := $(call hash,$(ECO1_HASH) $(ECO_SETUP_MARGIN) $(ECO_REPAIR_MINUTES),eco/eco_repair.tcl eco/extract.tcl eco/count_changes.py)
+# Rounds after the first: each repairs on the extraction of the round before it. A round leaves
+# the last result (6_1_fill, 6_final) in place until the closing stage writes the new one.
+ECO_ROUNDS ?= 3
+ECO_LATER_ROUNDS := $(wordlist 2,$(ECO_ROUNDS),1 2 3 4 5 6 7 8 9)
+
+ECO_HASH_1 := $(call hash,$(FIX_HASH) $(ECO_START) $(ECO_INPUTS),eco/eco.tcl eco/extract.tcl $(wildcard $(ECO_INPUTS)))
+# From round ECO_SKEW_FROM_ROUND on, a round first delays the clock of endpoint registers that
+# the sizing of the round before could not bring to the margin (eco/eco_skew.tcl).
+ECO_SKEW_FROM_ROUND ?= 3
+ECO_SKEW_ROUNDS := $(wordlist $(ECO_SKEW_FROM_ROUND),$(ECO_ROUNDS),1 2 3 4 5 6 7 8 9)
+define eco_round_hash
+ECO_HASH_$(1) := $$(call hash,$$(ECO_HASH_$(2)) $$(ECO_SETUP_MARGIN) $$(ECO_REPAIR_MINUTES),eco/eco_repair.tcl eco/extract.tcl $(if $(filter $(1),$(ECO_SKEW_ROUNDS)),eco/eco_skew.tcl))
+endef
+$(foreach k,$(ECO_LATER_ROUNDS),$(eval $(call eco_round_hash,$(k),$(word $(k),0 1 2 3 4 5 6 7 8))))
+ECO_HASH := $(call hash,$(ECO_HASH_$(ECO_ROUNDS)),eco/count_changes.py)
 
 ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \
 	NUM_CORES=$(ECO_THREADS) \
@@ -37,6 +51,7 @@ ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \
 eco_extract = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/extract.tcl) ECO_STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_extract
 eco_round = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
 eco_repair = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
+eco_skew = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_skew.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
 eco_count = openroad -no_init -no_splash -exit -python eco/count_changes.py \
 	--start $(ECO_START) --eco $(ECO_RESULTS)/6_final.odb --banned $(ECO_DONT_USE) \
 	--report $(ECO_RESULTS)/6_eco_count.txt
@@ -45,28 +60,41 @@ eco_count = openroad -no_init -no_splash -exit -python eco/count_changes.py \
 
 eco: $(STAMPS)/$(ECO_VARIANT)-$(ECO_HASH)
 
-# The first round is a stage of its own, so that a change to the second round starts from its
-# database.
-$(STAMPS)/$(ECO_VARIANT)_1-$(ECO1_HASH): | $(ECO_AFTER)
+# Each round is a stage of its own, so that a change to a later round starts from the database
+# of the round before it.
+$(STAMPS)/$(ECO_VARIANT)_1-$(ECO_HASH_1): | $(ECO_AFTER)
 	@for file in $(ECO_INPUTS) $(ECO_START) $(ECO_START_SDC); do \
 		test -s $$file || { echo "eco: $$file is missing"; exit 1; }; \
 	done
 	mkdir -p $(ECO_RESULTS) $(STAMPS)
-	rm -f $(ECO_RESULTS)/6_* $(STAMPS)/$(ECO_VARIANT)-*
+	rm -f $(ECO_RESULTS)/6_* $(STAMPS)/$(ECO_VARIANT)-* $(STAMPS)/$(ECO_VARIANT)_*
 	cp $(ECO_START) $(ECO_RESULTS)/6_eco_start.odb
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_eco_start.sdc
 	$(call eco_extract,6_eco_start)
 	$(call eco_round,6_eco_start,6_eco_1)
 	$(call eco_extract,6_eco_1)
-	rm -f $(STAMPS)/$(ECO_VARIANT)_1-* && touch $@
+	touch $@
 
-$(STAMPS)/$(ECO_VARIANT)-$(ECO_HASH): | $(STAMPS)/$(ECO_VARIANT)_1-$(ECO1_HASH)
-	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_RESULTS)/6_eco_count.txt
-	$(call eco_repair,6_eco_1,6_1_fill)
-	$(call eco_extract,6_1_fill)
+define eco_round_rule
+$$(STAMPS)/$$(ECO_VARIANT)_$(1)-$$(ECO_HASH_$(1)): | $$(STAMPS)/$$(ECO_VARIANT)_$(2)-$$(ECO_HASH_$(2))
+	rm -f $$(ECO_RESULTS)/6_eco_$(1).* $$(ECO_RESULTS)/6_eco_$(1)_skew.* $$(STAMPS)/$$(ECO_VARIANT)_$(1)-* $$(STAMPS)/$$(ECO_VARIANT)-*
+$(if $(filter $(1),$(ECO_SKEW_ROUNDS)),	$$(call eco_skew,6_eco_$(2),6_eco_$(1)_skew)
+	cp $$(ECO_RESULTS)/6_eco_$(2).spef $$(ECO_RESULTS)/6_eco_$(1)_skew.spef
+	$$(call eco_repair,6_eco_$(1)_skew,6_eco_$(1)),	$$(call eco_repair,6_eco_$(2),6_eco_$(1)))
+	$$(call eco_extract,6_eco_$(1))
+	touch $$@
+endef
+$(foreach k,$(ECO_LATER_ROUNDS),$(eval $(call eco_round_rule,$(k),$(word $(k),0 1 2 3 4 5 6 7 8))))
+
+# The last round's database is the ECO's 6_1_fill, from which the flow writes its report and GDS.
+$(STAMPS)/$(ECO_VARIANT)-$(ECO_HASH): | $(STAMPS)/$(ECO_VARIANT)_$(ECO_ROUNDS)-$(ECO_HASH_$(ECO_ROUNDS))
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_RESULTS)/6_eco_count.txt $(STAMPS)/$(ECO_VARIANT)-*
+	for suffix in odb sdc spef timing; do \
+		cp $(ECO_RESULTS)/6_eco_$(ECO_ROUNDS).$$suffix $(ECO_RESULTS)/6_1_fill.$$suffix || exit 1; \
+	done
 	$(ECO_ORFS) do-6_report do-gds
 	$(eco_count)
-	rm -f $(STAMPS)/$(ECO_VARIANT)-* && touch $@
+	touch $@
 
 # The count compares the ECO database with its start, and fails beyond the share or on a banned
 # cell left.
