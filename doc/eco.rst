@@ -10,8 +10,8 @@ The ECO stage
 -------------
 
 ``make eco`` (``eco/eco.mk``) copies the frozen database of the route fix (``fixed/6_final.odb``
-with ``6_1_fill.sdc``) into the flow variant ``eco`` and runs two change sessions, each on the
-extraction of the database before it:
+with ``6_1_fill.sdc``) into the flow variant ``eco`` and runs ``ECO_ROUNDS`` (three) change
+sessions, each a stage of its own on the extraction of the database before it:
 
 - ``eco/extract.tcl`` extracts a database with the kit's scaled rules and the kit's cut
   resistances, writes the SPEF, reads it for the slow and the fast corner and writes the timing
@@ -20,20 +20,36 @@ extraction of the database before it:
   cells, sizes the memory clock buffers up to ``BUFx12f``, repairs slew, capacitance, setup and
   hold with the banned cells as don't-use, places the new and changed cells with every other
   cell locked, and routes every signal net again on new guides (``6_eco_1.odb``);
-- ``eco/eco_repair.tcl`` (second round) reads the first round's database and its own
-  extraction, so that every untouched net keeps its routed parasitics, and repairs setup on
-  the paths within ``ECO_SETUP_MARGIN`` (5 ps) of failing: a cell takes SLVT, or, already in
+- ``eco/eco_repair.tcl`` (second and later rounds) reads the database of the round before and
+  its own extraction, so that every untouched net keeps its routed parasitics, and repairs setup
+  on the paths within ``ECO_SETUP_MARGIN`` (5 ps) of failing: a cell takes SLVT, or, already in
   SLVT, the next drive of its function, and each change is kept only if it lowers the total
   negative slack without lowering the worst slack. It then repairs slew misses, takes data cells
   on hold misses to RVT, keeps the SLVT share at 27%, places the resized cells with every other
-  cell locked, and routes again only the nets of cells that moved or changed footprint
-  (``6_1_fill.odb``). If the incremental route stops on a pin without access point (DRT-1231),
-  that pin's net loses its wires too and the route runs again, and after four such stops every
-  signal net is routed again.
+  cell locked, runs the incremental global route for the nets of changed cells, and routes every
+  signal net again on the guides (``6_eco_2.odb``, ``6_eco_3.odb``). An incremental detailed
+  route of only the changed nets stopped twice with DRT-1231 on pins of untouched flip-flops in
+  run eco-2, about 20 minutes an attempt, and was given up;
+- ``eco/eco_skew.tcl`` runs ahead of the repair from the third round on (``ECO_SKEW_FROM_ROUND``).
+  From the extraction alone, before any edit, it picks the scan registers at the end of paths
+  under the margin whose launched paths keep the margin plus 30 ps at SS and whose data, scan
+  and enable inputs keep 5 ps of hold after 18 ps more at FF, and puts a ``BUFx2_ASAP7_75t_L``
+  between each one's clock pin and its leaf net (``eco_skew_N``), placed with every other cell
+  locked and given guides by an incremental global route. The flow's SDC leaves scan enable
+  free, so the scan input's hold in this timing stands for the shift mode's.
 
-The last extraction times the result. The flow's final report and GDS steps then run on
-``6_1_fill.odb`` of the variant, and ``eco/count_changes.py`` compares the result with the
-frozen database.
+- ``eco/eco_vt.tcl`` closes on the last round's routed database and its extraction. It only
+  swaps cells for the same cell in another threshold voltage, so footprints, pins and wires stay
+  and no route follows: the driver of each pin over its slew limit takes SLVT, and cells on paths
+  within ``ECO_VT_MARGIN`` (2 ps) of failing take SLVT one at a time, each kept only if the total
+  negative slack falls and the worst slack does not, with cells of less than 15 ps of hold left
+  as they are, a round that breaks hold taken back, and the SLVT share held to
+  ``ECO_SLVT_PERCENT`` (27.5%). Because the wires do not change, its timing is the sign-off's:
+  on run eco-3's second round the sign-off read -9.234 ps where the stage's extraction read
+  -9.23 ps.
+
+The closing step's database becomes ``6_1_fill.odb``, on which the flow's final report and GDS
+steps run, and ``eco/count_changes.py`` compares the result with the frozen database.
 
 The flow reads the kit's layer RC through ``LAYER_PARASITICS_FILE`` and its extraction rules
 through ``RCX_RULES``. The banned cells come from the kit's ``dont_use.txt``. The paths default
@@ -84,7 +100,7 @@ routing ends, and ``detailed_route`` routes the placed database on the new guide
 version routed only the nets of new, resized and moved cells; about half of all nets were among
 them, and the route stopped after 105 minutes with DRT-1231 on a pin of an untouched flip-flop
 beside moved cells (runs/eco-1). The fill is placed again and ``global_connect`` joins the new cells to the
-supply. The stage uses fourteen threads.
+supply. The stages use ten threads (``ECO_THREADS``).
 
 How many changes count
 ----------------------
