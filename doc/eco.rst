@@ -122,11 +122,12 @@ Figures
 -------
 
 Setup at SS, hold at SS and FF, func mode, with the 5% derates and the uncertainties of the
-limits. The first column is the sign-off of run full-2 on the original kit. The second is
-``eco/extract.tcl`` on the same database at the raised capacitance, before any change; on the
-original rules that script gave run full-1's sign-off figures to 0.01 ps, so the two columns
-compare directly. The third is the sign-off of the ECO database of run eco-1 at the raised
-capacitance (runs/eco-1).
+limits. The first column is the sign-off of run full-3 on the original kit. The second is
+``eco/extract.tcl`` on the same database at the raised capacitance, before any change. The third
+is the ECO database of run eco-3 (runs/eco-3): its recorded sign-off at the raised capacitance,
+with the closing step's extraction where the sign-off gives one worst figure only; the two read
+the same setup (+0.412 ps and +0.41 ps), as they did on the second round's database (-9.234 ps
+and -9.23 ps).
 
 .. list-table::
    :header-rows: 1
@@ -136,67 +137,53 @@ capacitance (runs/eco-1).
      - Frozen, raised capacitance
      - After the ECO
    * - Setup WNS at SS (ps)
-     - +16.6
-     - -6.2
-     - -46.4 (stage's extraction: -40.9)
+     - +26.0
+     - +6.3
+     - +0.4
    * - Setup TNS at SS (ps)
      - 0
-     - -6.2
-     - -1,397 on 150 endpoints (stage's extraction: -1,130)
+     - 0
+     - 0
    * - Hold WNS at SS / FF (ps)
-     - +20.3 / +7.0
-     - +7.9 / +7.1
-     - +25.9 / +9.9
+     - +1.3 (worst of both)
+     - +6.3 / +5.9
+     - +22.6 / +10.0 (sign-off, worst of both: +9.99)
    * - Slew misses at SS
      - 0
-     - 3
-     - 2
+     - 6
+     - 0
    * - Banned instances
-     - 12,872
-     - 12,872
+     - 12,918
+     - 12,918
      - 0
    * - Instances replaced (swapped / split)
      -
      -
-     - 11,736 / 1,136
+     - 11,782 / 1,136
    * - Resized, added, moved, reconnected, removed
      -
      -
-     - 55 resized, 19 added, 0 moved, 41 reconnected, 0 removed
+     - 269 resized, 70 added, 0 moved, 82 reconnected, 0 removed
    * - Share against the 5%
      -
      -
-     - 115 of 54,468 (0.21%)
+     - 421 of 54,722 (0.77%)
 
-The ECO database of run eco-1 meets the kit update's structural terms: no banned instance,
-outline, pins and macros unchanged, and 0.21% of the instances changed beyond the replacements.
-It misses setup at the raised capacitance. The repair before the route saw the frozen database's
-parasitics on untouched nets and estimates on the rest, and the new route changed the wiring of
-every net.
+By the stages' own extraction, setup went from +6.3 ps at the start to -39.3 ps after the first
+round, -9.2 ps after the second, -4.0 ps after the third and +0.4 ps after the closing step;
+each route of every signal net moved it by a few ps either way, and the closing step, which
+changes no wire, is the one whose figure the sign-off repeats. Of the 70 added cells, 29 come from
+the first two rounds (the first round's 23 hold buffers among them) and 41 are the third
+round's clock delay buffers; the resized cells are the repair rounds' and the closing step's
+changes of master.
 
-Run eco-2 (runs/eco-2) takes the two-round stage to run full-3's frozen database, which starts
-at +6.3 ps of setup at the raised capacitance. By the stage's own extraction at SS:
+The ECO database of run eco-3 meets the kit update's terms in its recorded sign-off (SIGNOFF
+OPEN, 27 checks passing): no banned instance, outline, pins and macros unchanged, setup, hold,
+slew and capacitance met at the raised capacitance, routing, DRC, LVS, equivalence and
+gate-level simulation passing. Open are the power and ir checks, which the command cannot run on
+the specification's memory power, and the fault ``eco_clock_weak``, whose clean run fails on the
+frozen tree's clock slew at TT (74.4 ps against 60 ps), which the ECO keeps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Point of run eco-2
-     - Setup WNS (ps)
-     - Setup TNS (ps)
-     - Hold SS / FF (ps)
-   * - Frozen database, raised capacitance
-     - +6.3
-     - 0
-     - +6.3 / +5.9
-   * - After the first round and its route
-     - -39.3
-     - -1,139
-     - +22.2 / +8.8
-   * - Second round's repair, before its route
-     - -9.6
-     - -9.6
-     - +22.3 / +8.8
-
-The second round's incremental route stopped twice with DRT-1231 on pins of flip-flops that the
-round had not changed, and was in its third attempt when this session's work stopped; run eco-2 has no
-routed second-round database and no sign-off (runs/eco-2).
+Earlier runs: run eco-1 (one round, on run full-2's database) ended at -46.4 ps with two slew
+misses; run eco-2 (two rounds on run full-3's database) stopped in its second route
+(runs/eco-1, runs/eco-2).

@@ -6,8 +6,9 @@ ASAP7 (core 102.6 x 153.9 um). Its signals are routed on M1 to M7 and its supply
 up to M9, where the supply pins are. The chip routes the ports at the four edges, connects
 VDD and VSS on M9, and may cross the block on M7 inside six reserved stripes. Everything here
 is taken from the Geretsried-CPR interface and specification documents and from the routed
-database of run eco-1, the kit-update ECO on the frozen database of run full-2. Positions follow the floorplan, which is fixed. The timing figures come
-from that run and will change with a new database.
+database of run eco-3, the kit-update ECO on the frozen database of run full-3. Positions
+follow the floorplan, which is fixed. The timing figures come from that run and will change with
+a new database.
 
 Outline and pins
 ----------------
@@ -214,7 +215,7 @@ its own constraint file.
      - ``cpr_shift.sdc``
 
 Port delays count from the mean clock arrival at the block's registers, not from the clock port.
-The mean arrival was 279.9 ps at SS, 206.5 ps at TT and 166.1 ps at FF in run eco-1. The budgets below thus
+The mean arrival was 281.7 ps at SS, 208.0 ps at TT and 167.9 ps at FF in run eco-3. The budgets below thus
 assume outside registers clocked at that mean, and the chip's clock tree must balance its sinks
 against the block's insertion delay, which the timing models hold.
 
@@ -315,12 +316,12 @@ applies its own. The cell area in the models is the die area.
 The block's constraint files place the port budgets through the sign-off's helper, which
 measures the mean clock arrival in the routed block and is not available to integration. The
 copies in the views name the register whose clock arrival is nearest that mean at SS, TT and FF
-at once (``g_stream[2].u_window_sum.old_distance[59]$_SDFF_PN0_/CLK`` in run eco-1) as the
+at once (``g_stream[0].u_derotate.q_turned[2]$_DFF_P_/CLK`` in run eco-3) as the
 reference pin of every port delay. The sign-off chooses at each corner alone, so it may take a
 neighbouring register. The copies read with the netlist or the database of the same run only.
 
-Latest clock insertion of the models (``clk`` to the register clock pins) in run eco-1 is
-289.1 ps at SS, 217.2 ps at TT and 176.6 ps at FF.
+Latest clock insertion of the models (``clk`` to the register clock pins) in run eco-3 is
+298.0 ps at SS, 224.2 ps at TT and 182.4 ps at FF.
 
 What is estimated
 -----------------

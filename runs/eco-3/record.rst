@@ -41,7 +41,8 @@ endpoints under zero.
 
 The closing stage of commit 022bb4b (report, GDS, count) ran on this database as
 ``6_1_fill``, and its sign-off was run for the figures
-(``signoff run signoff/cpr_eco.toml --out build/signoff/eco_r2 -j 4``, not recorded)::
+(``signoff run signoff/cpr_eco.toml --out build/signoff/eco_r2 -j 4``, not recorded; passing
+checks other than those below left out)::
 
     OPEN  electrical   11 of 13 items passed
             fail slew/func/SS: 1 pins over; worst u_ls_mapper.rows[39]$_DFF_P_/SI 0.323 ns (at most 0.32)
@@ -51,7 +52,14 @@ The closing stage of commit 022bb4b (report, GDS, count) ran on this database as
     PASS  routing      6 of 6 items passed
     PASS  drc          3 of 3 items passed
     PASS  lvs          7 of 7 items passed
-    PASS  equiv, gatesim, frozen, clocks, corners, macros, grid, goals
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  corners      17 of 17 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        2 of 2 items passed
     ERROR faults       2 of 3 items passed
             error eco_clock_weak: the command fails without the fault
     SIGNOFF FAIL cpr-eco (not signed off): 25 passed; failed: faults, record; open: power, ir, slack, electrical
@@ -106,9 +114,141 @@ The worst path after it (``g_stream[1].u_derotate.s[6]`` to ``q_sin[20]``) still
 ``NOR2xp33`` (63.6 ps) and an RVT ``A2O1A1O1Ixp25`` (105.7 ps): the hold step of the round
 before took them to RVT, and the repair leaves cells with less than 20 ps of hold as they are.
 
-ROUND3_ROUTE
+Every signal net was routed again on the guides::
+
+    Cells new, resized or moved: 13, nets to route: 41, wires destroyed: 41
+    Wires destroyed before the detailed route: 56086
+    Number of violations = 13775 (first pass), 1331, 650, 16, 0; 76 minutes on ten threads
+
+Its extraction (``6_eco_3.timing``)::
+
+    setup_wns_slow -3.98
+    setup_tns_slow -10.32
+    hold_wns_slow 22.60
+    hold_wns_fast 9.99
+    slew_violations 1
+
+The route moved setup from +0.3 ps to -4.0 ps, as the second round's had moved it from -9.6 ps
+to -9.2 ps with 29 more endpoints under zero.
 
 Closing step
 ------------
 
-CLOSING
+``eco/eco_vt.tcl`` on the third round's database and its extraction (commit f7cf45e; on the
+second round's database the same step had read -9.2 to +0.2 ps with 23 swaps, in a trial)::
+
+    Before the step: setup WNS -4.0 ps, TNS -10.3 ps at SS; hold WNS 22.6 ps at SS, 10.0 ps at FF
+    g_stream\[2\].g_lane\[0\].u_lane.distance\[15\]$_SDFF_PP1_: SDFHx1_ASAP7_75t_L to SLVT for the slew at u_ls_mapper.rows[39]$_DFF_P_/SI
+    Pins over their slew limit after the step: 0
+    Setup round 1: 11 paths under 2.0 ps, 3 swaps kept, 47 taken back, setup WNS 0.4 ps, TNS 0.0 ps, hold WNS 10.0 ps
+    Setup round 2: 9 paths under 2.0 ps, 0 swaps kept, 1 taken back, setup WNS 0.4 ps, TNS 0.0 ps, hold WNS 10.0 ps
+    Cells swapped: 4, SLVT share 26.99%
+    After the step, with the extraction read again: setup WNS 0.4 ps, TNS 0.0 ps at SS; hold WNS 22.6 ps at SS, 10.0 ps at FF
+
+The worst path is now ``g_stream[1].u_window_sum.old_distance[49]`` to ``sums[85]`` (+0.4 ps).
+The scan input's slew came from a scan wire between two lanes; the driving register took SLVT.
+The margin is thin: the step stops where no swap of a cell with 15 ps of hold helps.
+
+``make eco`` then wrote the report and the GDS, and the count (``6_eco_count.txt``)::
+
+    denominator: 54722 instances of the start, fill and taps left out
+    banned instances in the start: 12918
+    replaced: 12918
+    replacement parts: 1136
+    resized: 269
+    moved: 0
+    reconnected: 82
+    removed: 0
+    added: 70
+    changed or added beyond the replacements: 421 (0.77% of 54722, at most 5%)
+    banned instances left: 0
+    macros: 10 in the start, 0 differ in name, master, place or orientation
+    pins that differ: 0
+    ECO COUNT PASS
+
+Of the 70 added cells, 29 were in the second round's database by its own count (the first
+round's 23 hold buffers among them) and 41 are the third round's clock delay buffers.
+
+.. image:: cpr_eco.png
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/cpr_eco.toml --record --out build/signoff/eco -j 5`` at commit 703fda7,
+which also wrote the cpr-eco rows of runs/signoff.csv (the figures line shortened)::
+
+    PASS  lock         1 of 1 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  goals        2 of 2 items passed
+    OPEN  power        0 of 1 items passed
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+    OPEN  ir           0 of 1 items passed
+    OPEN  faults       2 of 3 items passed
+            error eco_clock_weak: the command fails without the fault
+    figures: ... cell_area_um2=6724.2 wire_length_um=2.3476e+05 period_ns=0.94118
+             setup_slack_ns=0.000412 hold_slack_ns=0.009991 timed_endpoints=20770
+    SIGNOFF OPEN cpr-eco (not signed off): 27 passed; open: power, ir, faults; not applicable: antenna, rebuilt, levels, record
+
+Setup +0.412 ps equals the closing step's extraction (+0.41 ps). The three open items stand in
+signoff/pending: the tool's refusal of the memory power (power, ir) and the clock-slew fault,
+whose clean run fails on the frozen tree at TT.
+
+RELEASE
+
+Own checks and views
+--------------------
+
+``make own_checks_eco`` at commit 703fda7 on the ECO database (exit status 2, for the one
+failing item)::
+
+    SCAN SHIFT PASS: 16 chains, 4757 flip-flops, 426 clocks
+    four-state run: PASS: control outputs known from cycle 6, data outputs unknown in 47 cycles
+    RESET X PASS
+    PASS SLVT share             SL 0.270, L 0.235, R 0.495 of 55102 logic cells, limit 0.28 SL
+    PASS utilization            floorplan 0.512 of the core, target 0.51 +- 0.015; final 0.574 (cells and macros)
+    PASS M7 free tracks         1406 of 1603 tracks free (0.877, at least 0.333), per stripe 90, 90, 90, 90, 90, 90, 866 elsewhere; 762 M7 shapes
+    PASS slow port registers    214 pins, arrival 253.7 to 284.8 ps, mean 267.1, skew 31.1; furthest 28.0 ps from the register mean (u_output_stage.dm_data[49]$_SDFF_PN0_/CLK), limit 47.1
+    FAIL typical clock slew     worst 76.6 ps at clkbuf_4_10__f_g_stream[2].u_window_sum.sums_clk/A over 7177 tree pins, 47.4 at register and macro clock pins, 18 over the limit of 60
+    VDD: worst drop 9.7 mV (1.39% of 0.70 V) at FILLER_257_1141 (62.7480, 71.0100), 46.28 mW fed over 7 M9 pins, limit 2.5%: pass
+    VSS: worst drop 9.4 mV (1.34% of 0.70 V) at clkbuf_0_g_stream[0].u_window_sum.sums_clk (62.8560, 133.3800), 46.28 mW fed over 7 M9 pins, limit 2.5%: pass
+    IR BUDGET PASS
+    ECO COUNT PASS
+
+The unknown data bits of the gate-level reset run (47 cycles) are the frozen netlist's as well;
+their cause is still not traced. The typical clock slew is the frozen tree's (row
+clock_slew_typical); the check prints the worst pin only, so whether a clock delay buffer is
+among the 18 was not read.
+
+``make views VIEWS_RESULTS=build/flow/results/asap7/cpr/eco VIEWS_RCX_RULES=build/kit/rcx_patterns.rules``
+and ``make views_check`` with the same variables (all items pass)::
+
+    PASS LEF obstructions   540 of 540 M7 tracks in the 6 stripes usable, layers not covered: none, M9 free
+    PASS netlist            55928 instances, 248 ports, 10 memories
+    PASS Liberty corners    latest clock insertion 298.01517 > 224.24927 > 182.35028 ps at SS, TT and FF
+    SS mean core_clk arrival 281.7 ps
+    reference pin g_stream[0].u_derotate.q_turned[2]$_DFF_P_/CLK
+

@@ -19,82 +19,94 @@ the frozen routed database.
 - Design review: [doc/design_review.rst](doc/design_review.rst)
 - Runs: [runs/](runs/)
 
+![Routed layout of the ECO database, run eco-3](runs/eco-3/cpr_eco.png)
+
+The frozen design's layout (run full-3) is [runs/full-3/cpr_final.png](runs/full-3/cpr_final.png).
+
 ## Status
 
-The block is not signed off, and release 1.0 is not made. The frozen design was rebuilt in a
-build folder that started empty, from a clean clone (`make route_fix kit eco_synth`, then
-`make signoff`), and its sign-off gave SIGNOFF FAIL: 25 checks pass, with setup +26.0 ps and
-hold +1.3 ps, routing and faults fail, and power and ir stay open (run full-3,
-[runs/full-3](runs/full-3/record.rst)). The ECO part of that `make signoff` did not complete
-(below). Open for the frozen design, each with a row in signoff/pending:
+Release 1.0 is not made: the release runs of both configurations fail on open rows of
+[signoff/pending](signoff/pending), and neither configuration gives SIGNOFF PASS.
 
-- Routing: four M1 spacing markers at two `A2O1A1Ixp33` cells, between the wires on their C
-  input and Y output. The router's own check ended at zero, and the frozen flow has no stage
-  that routes nets again after the route; the kit-update ECO replaces every such cell.
-- Clock slew at TT: the memory clock buffers are now BUFx12f and within the limit, but 17 tree
-  pins below the window sums' clock gates read up to 73.3 ps against 60 ps (four attempts
-  recorded). The fault `layout_clock_weak` cannot pass its clean run while this stays open.
-- Power and static drop: the specification brings each memory to its 1.5 mW budget by a
-  negative added power, which `signoff` 1.6d refuses, so its power and ir checks cannot run.
-  This is listed as a fault of the command, and the project's own `make ir_budget` stands in:
-  1.38% on VDD and 1.31% on VSS against 2.5%.
+- Frozen design, run full-3 ([runs/full-3](runs/full-3/record.rst)): `make signoff` from a
+  build folder that started empty. SIGNOFF FAIL: 25 checks pass, setup +26.0 ps and hold
+  +1.3 ps; routing and faults fail, power and ir are open. Release run: SIGNOFF FAIL (routing,
+  power, ir, faults).
+- Kit-update ECO, run eco-3 ([runs/eco-3](runs/eco-3/record.rst)) on run full-3's database:
+  SIGNOFF OPEN: 27 checks pass, among them setup (+0.4 ps), hold (+10.0 ps), slew and
+  capacitance at the raised capacitance, routing, DRC, LVS, equivalence, gate-level simulation
+  and the frozen outline, pins and macros; power and ir (the same tool rows) and faults (the
+  clock-slew fault below) are open. No banned cell, 0.77% of the instances changed beyond the
+  replacements. Release run: RELEASE_ECO
 
-Hold at +1.3 ps is thin: the route fix's setup swaps, which keep 25 ps of setup for the ECO,
-are taken back only when hold turns negative. The rows of [signoff/pending](signoff/pending)
-give each open item's cause and attempts.
+Open, each with a row in signoff/pending:
+
+- Power and static drop (both configurations): the specification brings each memory to its
+  1.5 mW budget by a negative added power, which `signoff` 1.6d refuses, so its power and ir
+  checks cannot run. This is listed as a fault of the command (tried again in run eco-3), and
+  the project's own `make ir_budget` stands in: 1.38% on VDD and 1.31% on VSS against 2.5%
+  (run full-3), 1.39% and 1.34% for the ECO (run eco-3).
+- Clock slew at TT (both): tree pins below the window sums' clock gates read up to 73.3 ps
+  (frozen, 17 pins) and 76.6 ps (ECO, which keeps the frozen tree, 18 pins) against 60 ps;
+  register and memory clock pins are within it (44.9 and 47.4 ps). Four attempts are recorded. The faults `layout_clock_weak` and
+  `eco_clock_weak` cannot pass their clean runs while this stays open.
+- Routing (frozen only): four M1 spacing markers at two `A2O1A1Ixp33` cells, where the router
+  wrote a patch below the C input's via 10 nm from the Y output; they are in the database as the
+  route wrote it, before the route fix. The ECO replaces every such cell and routes again, and
+  its routing check passes.
+
+Hold of the frozen design at +1.3 ps is thin: the route fix's setup swaps, which keep 25 ps of
+setup for the ECO, are taken back only when hold turns negative. The ECO's setup margin is
++0.4 ps, after a closing step of threshold-voltage swaps whose timing equals the sign-off's.
 
 RTL freeze: the RTL is frozen at commit 328dd0b. An RTL change needs a reason from a report, a
 review or a failing test.
 
-![Routed layout of the frozen design, run full-3](runs/full-3/cpr_final.png)
-
 ## Kit-update ECO
 
 `make kit` applies the kit update to copies of the installed views, and `make eco` takes it on
-the frozen database in two rounds: the first swaps the banned cells to the next drive, splits
-`A2O1A1Ixp33` into `AND2x2` and `OAI21xp5` and the 333 cells into an AND-OR and an inverter,
-repairs at the raised capacitance and routes every signal net again; the second repairs on the
-first round's own extraction, keeping only changes that lower the total negative slack, and
-routes again only the nets it changes ([doc/eco.rst](doc/eco.rst)).
-
-The last ECO with a sign-off is run eco-1 (one round, on run full-2's database, with the older
-split): no banned cell, 0.21% of the instances changed beyond the replacements, outline, pins
-and macros kept, equivalence, gate-level simulation, routing, DRC and LVS passing, but setup
-missed by 46.4 ps at SS on 150 endpoints and two slew pins over the limit.
-
-Run eco-2 takes both rounds to run full-3's database ([runs/eco-2](runs/eco-2/record.rst)). By
-the stage's own extraction at SS it starts at +6.3 ps, reads -39.3 ps after the first round and
--9.6 ps (one endpoint) after the second round's repair. The second round's incremental route
-stopped twice with DRT-1231 on pins of untouched flip-flops and was in its third attempt when
-this session's work stopped, so run eco-2 has no routed database, sign-off or views, and the ECO column
-below still gives run eco-1.
+the frozen database in three rounds and a closing step ([doc/eco.rst](doc/eco.rst)): the first
+round swaps the banned cells to the next drive, splits the three cells without one, repairs at
+the raised capacitance and routes every signal net again; the second and third repair on the
+round before's own extraction, keeping only changes that lower the total negative slack, and
+route again on the guides; the third first delays the clock of 41 endpoint registers by a
+buffer where they have slack to give; the closing step swaps threshold voltages only, so its
+timing is the sign-off's. By the stages' extraction at SS, run eco-3 went from +6.3 ps (frozen
+database at the raised capacitance) to -39.3 ps (first round), -9.2 ps (second), -4.0 ps
+(third) and +0.4 ps (closing step), with no banned cell and 0.77% of the instances changed
+beyond the replacements. Run eco-3 ran its stages by `make eco` in run full-3's build folder
+over three commits whose ECO scripts are those at 703fda7; the second round's database was
+moved into the stage layout of commit 534536b by hand, with its stamp, since its script had not
+changed. Its sign-off, release run, own checks and views were run by hand there, not through
+`make signoff`, and no clean checkout has rebuilt the three rounds in one go.
 
 ## Targets and results
 
 Frozen design: run full-3, `make signoff` in a build folder that started empty (RTL 328dd0b,
 flow and sign-off configuration of commit 8540ed6, faults again at c51c8c5), the sign-off and
-the own checks on the route fix's database. ECO: run eco-1 (database of commit 58f0479,
-sign-off configuration of commit 1ce4645). Slack is at SS with 5% OCV and 28 ps of setup and
-8 ps of hold uncertainty.
+the own checks on the route fix's database. ECO: run eco-3 on run full-3's database (rounds at
+commits 8540ed6, 022bb4b and 534536b, closing step at f7cf45e), its recorded sign-off and
+release run at commit 703fda7. Slack is at SS with 5% OCV and 28 ps of setup and 8 ps of hold
+uncertainty.
 
-| Target | Frozen design (full-3) | ECO (eco-1) | Source |
+| Target | Frozen design (full-3) | ECO (eco-3) | Source |
 |---|---|---|---|
-| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +26.0 ps | -46.4 ps on 150 endpoints, TNS -1,397 ps (open) | sign-off slack |
-| Hold at SS and FF | +1.3 ps | +25.9 ps at SS, +9.9 ps at FF | sign-off slack |
-| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; port registers within 27.9 ps of the mean at SS (47.1 ps allowed) | met; 24.3 ps of skew | sign-off clocks, make check_layout |
-| Clock slew at most 60 ps at TT, every pin of the tree | 44.9 ps at register and macro clock pins; 73.3 ps on 17 tree pins below the window sums' clock gates (open) | 42.8 ps at register pins (sign-off); 59.7 ps at every pin of the tree | sign-off clocks, make check_layout |
-| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6; 53,896 after routing, 6,223 um2 | 55,613 cells after the ECO, 6,683 um2 | sign-off size |
+| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +26.0 ps | +0.4 ps (+0.412), TNS 0 | sign-off slack |
+| Hold at SS and FF | +1.3 ps | +10.0 ps (worst of SS and FF; +22.6 ps at SS by the closing step's extraction) | sign-off slack |
+| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; port registers within 27.9 ps of the mean at SS (47.1 ps allowed) | met; port registers within 28.0 ps of the mean at SS (47.1 ps allowed) | sign-off clocks, make check_layout |
+| Clock slew at most 60 ps at TT, every pin of the tree | 44.9 ps at register and macro clock pins; 73.3 ps on 17 tree pins below the window sums' clock gates (open) | 47.4 ps at register and macro clock pins; 76.6 ps on 18 tree pins below the window sums' clock gates (open, frozen tree kept) | sign-off clocks, make check_layout |
+| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6; 53,896 after routing, 6,223 um2 | 55,102 logic cells after the ECO, 6,724 um2 | sign-off size |
 | Four symbols per cycle | 4.0 in the workload run | same RTL | sign-off bench |
 | SLVT at most 28% of cells | 27.0% | 27.0% | make check_layout |
-| Starting utilization 51%, outline 2:3, die at most 16,470 um2 | 0.512, core 102.6 x 153.9 um, die 16,462 um2 | unchanged | make check_layout, sign-off goals |
-| One third of M7 free for the chip | 1,457 of 1,603 tracks free, all of the six stripes | 1,419 of 1,603 free, all of the six stripes | make check_layout |
+| Starting utilization 51%, outline 2:3, die at most 16,470 um2 | 0.512, core 102.6 x 153.9 um, die 16,462 um2 | unchanged (final 0.574 with macros) | make check_layout, sign-off goals |
+| One third of M7 free for the chip | 1,457 of 1,603 tracks free, all of the six stripes | 1,406 of 1,603 free, all of the six stripes | make check_layout |
 | Signals on M1 to M7, supply on M8 and M9 | met | met | sign-off routing |
-| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.31% (own check; the sign-off's is open) | VDD 1.67%, VSS 1.57% (own check) | make ir_budget |
-| Full scan, 16 chains | 16 chains of 297 and 298; shift simulation passes | shift simulation passes on the ECO netlist | make check_placement, make scan_shift |
+| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.31% (own check; the sign-off's is open) | VDD 1.39%, VSS 1.34% (own check; the sign-off's is open) | make ir_budget |
+| Full scan, 16 chains | 16 chains of 297 and 298; shift simulation passes | shift simulation passes on the ECO netlist (16 chains, 4,757 flip-flops) | make check_placement, make scan_shift |
 | No unknown output after reset | none on the RTL; on the netlist no unknown control output, and known, equal outputs from three power-up states | the same on the ECO netlist | make reset_x, make reset_x_gates |
-| Routing, DRC, LVS | 4 M1 spacing markers (open); DRC and LVS pass | 0 router markers, DRC and LVS pass | sign-off |
-| Coverage and mutants | 100% of lines and branches; every mutant caught | same RTL | sign-off, in CI |
-| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,918 banned instances (11,782 to swap, 1,136 to split; ECO log) | 0 banned; 115 of 54,468 instances (0.21%) changed beyond the replacements; macros, outline and pins unchanged | make eco_count |
+| Routing, DRC, LVS | 4 M1 spacing markers (open); DRC and LVS pass | routing (0 markers), DRC and LVS pass | sign-off |
+| Coverage and mutants | 100% of lines and branches; every mutant caught | same RTL; coverage and mutants pass in the ECO sign-off | sign-off, in CI |
+| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,918 banned instances (11,782 to swap, 1,136 to split; ECO log) | 0 banned; 421 of 54,722 instances (0.77%) changed or added beyond the replacements; macros, outline and pins unchanged | make eco_count |
 
 ## Sign-off
 
@@ -132,8 +144,8 @@ leaves the reserved M7 stripes free, a Liberty timing model at SS, TT and FF (on
 corner), the netlist, SPEF per corner with the kit update's rules, and a self-contained SDC for
 each mode. `make views_check` reads them back. Views that rest on the memory's typical-only
 model are marked as estimates. [doc/integration.rst](doc/integration.rst) describes them. They
-were built from run eco-1's database and read back by `make views_check` (all items pass); since
-that database is not signed off, neither are the views.
+were built from run eco-3's database (commit 703fda7) and read back by `make views_check` (all
+items pass); that database is not signed off (SIGNOFF OPEN), so neither are the views.
 
 ## Tools
 
