@@ -147,7 +147,7 @@ y = 1.611 to 155.529 um. The chip must connect to every strap of both nets.
      - 3.78 + 16.2 k, k = 0 to 6
 
 Both rails reach both edges. With the memories at their 1.5 mW budget, the block's own static
-drop was 1.55% on VDD and 1.54% on VSS in run full-2 (the project's own check, since the
+drop was 1.39% on VDD and 1.34% on VSS in run eco-3 (the project's own check, since the
 sign-off cannot take the memories' budget). The chip's drop comes on top of it.
 
 M7 reservation
@@ -179,7 +179,7 @@ they cover 34.56 um, 0.337 of the core width.
 The floorplan places the stripes as M7 obstructions of the block, so no signal wire or supply
 strap of the block enters them. The block's M7 straps run in pairs in the middle of each gap
 between stripes. Every track inside the stripes is free, with the spacing to the block's own M7
-shapes counted (layout check of run eco-1, 1,419 of 1,603 M7 tracks free over the block).
+shapes counted (layout check of run eco-3, 1,406 of 1,603 M7 tracks free over the block).
 
 In the abstract, M7 is obstructed everywhere except the stripes. The M7 obstructions end
 0.016 um outside each stripe and carry a design rule width of 0.032 um, so that a chip wire of

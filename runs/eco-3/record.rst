@@ -5,7 +5,10 @@ The kit update on the frozen database of run full-3, in the build folder of that
 clone). The first round is run eco-2's (commit 8540ed6, stamp ``eco_1-d01378c85dd8b77f``,
 unchanged since). The second round was run again at commit 022bb4b, the third round at commit
 534536b, and the closing step at commit f7cf45e; ``eco/eco_repair.tcl`` is the same file in all
-three commits. All stages ran on ten threads.
+three commits. Commit 022bb4b still had one later round, which wrote ``6_1_fill``; for the
+third round the database and its extraction were copied by hand to ``6_eco_2`` with the stamp
+of commit 534536b's stage layout, whose second-round stage has the same script and inputs. All
+stages ran on ten threads.
 
 Second round
 ------------
@@ -217,7 +220,22 @@ Setup +0.412 ps equals the closing step's extraction (+0.41 ps). The three open 
 signoff/pending: the tool's refusal of the memory power (power, ir) and the clock-slew fault,
 whose clean run fails on the frozen tree at TT.
 
-RELEASE
+Release run
+-----------
+
+``signoff run signoff/cpr_eco.toml --release --out build/signoff/release_eco -j 6`` at commit
+703fda7 on the same database, after the recorded run had written its figures (a first release
+run beside the recorded one compared its record with run eco-1's figures and failed the record
+as well)::
+
+    ERROR power        0 of 1 items passed
+    ERROR ir           0 of 1 items passed
+    ERROR faults       2 of 3 items passed
+    SIGNOFF FAIL cpr-eco (not signed off): 28 passed; failed: power, ir, faults; not applicable: antenna, rebuilt, levels
+
+Every other check passes, the record among them. The three failures are the open rows of
+signoff/pending, so release 1.0 is not made. The frozen configuration's release run is run
+full-3's (SIGNOFF FAIL on routing, power, ir and faults, runs/full-3); it was not run again.
 
 Own checks and views
 --------------------

@@ -37,7 +37,8 @@ Release 1.0 is not made: the release runs of both configurations fail on open ro
   capacitance at the raised capacitance, routing, DRC, LVS, equivalence, gate-level simulation
   and the frozen outline, pins and macros; power and ir (the same tool rows) and faults (the
   clock-slew fault below) are open. No banned cell, 0.77% of the instances changed beyond the
-  replacements. Release run: RELEASE_ECO
+  replacements. Release run (commit 703fda7): SIGNOFF FAIL, 28 checks
+  pass and only power, ir and faults fail, the three open rows.
 
 Open, each with a row in signoff/pending:
 
