@@ -60,6 +60,80 @@ foreach inst [$block getInsts] {
   puts "[$inst getName] clocked by [$buffer getName] from [$tap getName]"
   incr memory_index
 }
+# GATED BRANCHES
+# The tree builder gives each clock gate's net an H-tree of its own and puts buffers only on
+# branches longer than CTS_BUF_DISTANCE, so a gate whose registers spread over less than that gets
+# one root buffer that drives every leaf buffer. In run full-3 the root below each window sum's
+# 'sums' gate drove 16 leaf buffers over up to 64 um of net, and the far leaf inputs reached
+# 73.3 ps of slew at the typical corner, over the specification's 60 ps for every pin of the tree.
+# A tree net that drives more than split_fanout buffers and nothing else is split here: its leaf
+# buffers are halved along the longer side of their spread until each group holds at most
+# split_group, and each group gets a buffer of its own at its centre. This adds one level below
+# those roots only; timing repair below sees it.
+set split_fanout 8
+set split_group 4
+proc split_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [expr {int($x)}] [expr {int($y)}]]
+    } else {
+      incr others
+    }
+  }
+  if {$driver ne "" && [string match clkbuf_* [[$driver getInst] getName]] && !$others && ![llength [$net getBTerms]] \
+      && [llength $sinks] > $split_fanout} {
+    lappend split_nets [list $net $sinks]
+  }
+}
+
+set split_index 0
+foreach entry $split_nets {
+  lassign $entry net sinks
+  set groups [split_groups $sinks $split_group]
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_split_$split_index]
+    set output [odb::dbNet_create $block clknet_split_$split_index]
+    $output setSigType CLOCK
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr split_index
+  }
+  puts "Gated branch [$net getName]: [llength $sinks] leaf buffers in [llength $groups] groups"
+}
+puts "Gated branches split: [llength $split_nets] nets, $split_index buffers added"
 global_connect
 
 # TIMING AFTER THE TREE
@@ -70,6 +144,16 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_latency
+# Slew at the inputs of the split branches by the placement estimate at the slow corner.
+set split_slew 0.0
+for {set index 0} {$index < $split_index} {incr index} {
+  foreach pin [concat [get_pins clkbuf_split_$index/A] [get_pins -of_objects [get_nets clknet_split_$index]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set split_slew [expr {max($split_slew, [get_property $pin slew_max])}]
+    }
+  }
+}
+puts [format "Split branches: worst input slew %.1f ps at the slow corner (placement estimate)" $split_slew]
 
 repair_timing_helper
 detailed_placement

@@ -106,10 +106,12 @@ foreach inst [$block getInsts] {
 # SETUP
 # Cells on the paths with less than the margin of setup slack at the slow corner take SLVT, the
 # worst paths first. The margin is kept for the kit-update ECO, which raises wire capacitance on
-# this database. A round whose swaps break hold at either corner is taken back, and the swaps
-# stop there. The raised capacitance took 22.8 ps of setup from run full-2's database (runs/eco-1),
-# so the margin is 25 ps.
+# this database. A round whose swaps take hold at either corner below hold_margin (see HOLD) and
+# below its figure before the round is taken back, and the swaps stop there. The raised
+# capacitance took 22.8 ps of setup from run full-2's database (runs/eco-1), so the margin is
+# 25 ps.
 set setup_margin 25.0
+set hold_margin 5.0
 proc path_cells {path_end} {
   set cells {}
   foreach pin [lrange [[$path_end path] pins] 1 end] {
@@ -153,7 +155,7 @@ for {set round 1} {$round <= 10} {incr round} {
   set hold [sta::format_time [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min])}] 3]
   puts [format "Setup round %d: %d paths under %.0f ps, %d cells to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" \
     $round [llength $paths] $setup_margin [dict size $round_swaps] $setup $hold]
-  if {$hold < 0 && $hold < $hold_before} {
+  if {$hold < $hold_margin && $hold < $hold_before} {
     dict for {name undo} $round_swaps {
       flavour [lindex $undo 0] [lindex $undo 1]
       dict unset ::swaps $name
@@ -171,14 +173,16 @@ for {set round 1} {$round <= 10} {incr round} {
 
 # HOLD
 # SLVT clock buffers for the memories bring their clocks earlier, which can cost hold at the
-# memory inputs. Data cells on paths under hold at either corner take RVT, the slower flavour,
-# while setup at the slow corner stays above the margin, or above its figure before the round
-# where the setup rounds did not reach the margin.
+# memory inputs. Data cells on paths with less than hold_margin of hold slack at either corner
+# take RVT, the slower flavour, while setup at the slow corner stays above the margin, or above
+# its figure before the round where the setup rounds did not reach the margin. Run full-3 came
+# out of the route with +1.7 ps of hold at the slow corner, which this step left alone while it
+# looked only for negative slack; the margin keeps a few picoseconds for extraction differences.
 for {set round 1} {$round <= 5} {incr round} {
   set setup_floor [expr {min($setup_margin, [sta::format_time [sta::worst_slack_scene $slow max] 3])}]
   set candidates {}
   foreach corner {slow fast} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
       set candidates [dict merge $candidates [path_cells $path_end]]
     }
   }
