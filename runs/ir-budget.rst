@@ -120,10 +120,24 @@ Also seen failing: a missing power table, and a table with one instance left out
 unknown instance added (``power table and database differ: 1 instances without power
 (_52725_), 1 unknown (ghost_cell)``).
 
+Damaged grid
+------------
+
+``tests/faults/ir_single_pin.tcl`` leaves VDD with only its westmost M9 pin shape, so the grid is
+fed from one edge. On a copy of run full-3's route-fixed database with run full-3's sign-off
+power table (commit after 7996597)::
+
+    VDD keeps 1 of 7 M9 pin shapes in .../ir_fault.odb
+    VDD: worst drop 54.4 mV (7.77% of 0.70 V) at clkbuf_memory_9 (87.1560, 51.5700), 43.14 mW fed over 1 M9 pins, limit 2.5%: FAIL
+    VSS: worst drop 9.2 mV (1.31% of 0.70 V) at clkbuf_0_g_stream[0].u_window_sum.sums_clk (62.8560, 133.3800), 43.14 mW fed over 7 M9 pins, limit 2.5%: pass
+    IR BUDGET FAIL: VDD 7.77% over 2.5%
+
+It is not a ``[[fault]]`` of the sign-off configuration, because the check reads the power
+table that the sign-off's own power step writes into its output folder, which the run empties
+at its start, so a fault run inside the sign-off could find no table.
+
 Not done
 --------
 
-- The check has not run on the live database of the next full run, nor on its sign-off's table.
-- ``ir_budget.mk`` is not yet included from the Makefile, and ``make signoff`` does not run it.
 - The drop is judged at instance terminals. A grid node without an instance could lie lower,
   although on run full-1 PDNSim's own worst node equals the worst terminal (24.0 mV, 17.1 mV).
