@@ -42,7 +42,7 @@ CTS_HASH := $(call hash,$(REPAIR_HASH) $(shell $(call config_until,GLOBAL ROUTE)
 GRT_HASH := $(call hash,$(CTS_HASH) $(shell $(call config_until,DETAILED ROUTE) | sha256sum),flow/global_route_post.tcl)
 ROUTE_HASH := $(call hash,$(GRT_HASH) $(shell $(call config_until,FINISH) | sha256sum),)
 FINAL_HASH := $(call hash,$(ROUTE_HASH) $(shell cat flow/config.mk | sha256sum),flow/final_report_pre.tcl)
-FIX_HASH := $(call hash,$(FINAL_HASH),flow/route_fix.tcl flow/route_fix_apply.tcl)
+FIX_HASH := $(call hash,$(FINAL_HASH),flow/route_edit.tcl flow/route_fix.tcl flow/route_fix_apply.tcl)
 
 .PHONY: synth floorplan place place_repair cts grt route final route_fix check_placement
 
@@ -100,8 +100,9 @@ $(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 	$(ORFS) do-finish do-gds
 	rm -f $(STAMPS)/final-* && touch $@
 
-# The last slew misses and the SLVT share of the routed database are repaired by swapping cells
-# for other threshold voltages of the same footprint, so no wire changes. The result is the
+# The route edit moves access vias that the router left in spacing errors (flow/route_edit.tcl).
+# The last slew misses and the SLVT share of the routed database are then repaired by swapping
+# cells for other threshold voltages of the same footprint, so no wire changes. The result is the
 # flow variant 'fixed', whose 6_final database and GDS are the ones signed off.
 route_fix: $(STAMPS)/fix-$(FIX_HASH)
 
@@ -109,6 +110,7 @@ $(STAMPS)/fix-$(FIX_HASH): | $(STAMPS)/final-$(FINAL_HASH)
 	mkdir -p $(FIXED_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(FIXED_RESULTS)/6_fix_input.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FIXED_RESULTS)/6_fix_input.sdc
+	$(call ORFS_VARIANT,fixed) run RUN_SCRIPT=$(abspath flow/route_edit.tcl) RUN_LOG_NAME_STEM=6_route_edit
 	$(call ORFS_VARIANT,fixed) run RUN_SCRIPT=$(abspath flow/route_fix.tcl) RUN_LOG_NAME_STEM=6_fix
 	$(call ORFS_VARIANT,fixed) run RUN_SCRIPT=$(abspath flow/route_fix_apply.tcl) RUN_LOG_NAME_STEM=6_fix_apply
 	$(call ORFS_VARIANT,fixed) do-6_report do-gds
