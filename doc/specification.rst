@@ -191,10 +191,14 @@ the free registers.
 - Port registers must lie within 47 ps (5% of the period) of the mean register arrival at every
   corner, and clock-pin slew must stay at or below 60 ps at the typical corner.
 - The register files are taken off the clock net before the tree is built. Each then gets a
-  ``BUFx6f`` of its own beside its clock pins, fed from the tree net of the nearest clock gate.
+  ``BUFx12f`` of its own beside its clock pins, fed from the tree net of the nearest clock gate.
   A memory is thus clocked about two buffer levels ahead of the registers that write it, so its
   inputs meet the 50 ps hold without buffers, and its read gains the same time. Its write
   inputs come straight from registers and have most of the cycle to spare.
+- The tree builder places buffers only on branches longer than 35 um, so a gate whose registers
+  spread over less gets one root buffer for all its leaf buffers. A tree net that drives more
+  than eight leaf buffers and nothing else is therefore split into groups of four, each with a
+  buffer at its centre. This adds one level below the window sums' ``sums`` gates.
 - The SDC is read again once the tree is built, so that the port delays count from the
   measured mean arrival, and timing repair follows.
 

@@ -21,44 +21,45 @@ the frozen routed database.
 
 ![Routed layout of the ECO database, run eco-3](runs/eco-3/cpr_eco.png)
 
-The frozen design's layout (run full-3) is [runs/full-3/cpr_final.png](runs/full-3/cpr_final.png).
+The frozen design's layout (run full-4) is [runs/full-4/cpr_final.png](runs/full-4/cpr_final.png).
 
 ## Status
 
-Release 1.0 is not made: the release runs of both configurations fail on open rows of
-[signoff/pending](signoff/pending), and neither configuration gives SIGNOFF PASS.
+Release 1.0 is not made: neither configuration gives SIGNOFF PASS, and the release runs fail on
+open rows of [signoff/pending](signoff/pending).
 
-- Frozen design, run full-3 ([runs/full-3](runs/full-3/record.rst)): `make signoff` from a
-  build folder that started empty. SIGNOFF FAIL: 25 checks pass, setup +26.0 ps and hold
-  +1.3 ps; routing and faults fail, power and ir are open. Release run: SIGNOFF FAIL (routing,
-  power, ir, faults).
-- Kit-update ECO, run eco-3 ([runs/eco-3](runs/eco-3/record.rst)) on run full-3's database:
-  SIGNOFF OPEN: 27 checks pass, among them setup (+0.4 ps), hold (+10.0 ps), slew and
+- Frozen design, run full-4 ([runs/full-4](runs/full-4/record.rst)): SIGNOFF OPEN, 27 checks
+  pass (setup +25.7 ps, hold +3.2 ps, routing, DRC, LVS, equivalence, gate-level simulation,
+  faults), and only power and ir are open, on the tool row below. Every own check passes. The
+  run rebuilt the tree stage onward in run full-3's build folder (synthesis to placement were
+  unchanged), and after its first sign-off the route fix was redone with the route edit. It
+  is not one `make signoff` from an empty folder.
+- Kit-update ECO, run eco-3 ([runs/eco-3](runs/eco-3/record.rst)), taken on run full-3's
+  database: SIGNOFF OPEN, 27 checks pass, among them setup (+0.4 ps), hold (+10.0 ps), slew and
   capacitance at the raised capacitance, routing, DRC, LVS, equivalence, gate-level simulation
-  and the frozen outline, pins and macros; power and ir (the same tool rows) and faults (the
-  clock-slew fault below) are open. No banned cell, 0.77% of the instances changed beyond the
-  replacements. Release run (commit 703fda7): SIGNOFF FAIL, 28 checks
-  pass and only power, ir and faults fail, the three open rows.
+  and the frozen outline, pins and macros. Power and ir (the same tool rows) and faults (the
+  clock-slew fault below) are open. No banned cell, and 0.77% of the instances changed beyond
+  the replacements. Release run (commit 703fda7): SIGNOFF FAIL, 28 checks pass and only power,
+  ir and faults fail, the three open rows. The ECO has not yet been run on run full-4's
+  database, so it keeps run full-3's tree.
 
 Open, each with a row in signoff/pending:
 
 - Power and static drop (both configurations): the specification brings each memory to its
   1.5 mW budget by a negative added power, which `signoff` 1.6d refuses, so its power and ir
-  checks cannot run. This is listed as a fault of the command (tried again in run eco-3), and
-  the project's own `make ir_budget` stands in: 1.38% on VDD and 1.31% on VSS against 2.5%
-  (run full-3), 1.39% and 1.34% for the ECO (run eco-3).
-- Clock slew at TT (both): tree pins below the window sums' clock gates read up to 73.3 ps
-  (frozen, 17 pins) and 76.6 ps (ECO, which keeps the frozen tree, 18 pins) against 60 ps;
-  register and memory clock pins are within it (44.9 and 47.4 ps). Four attempts are recorded. The faults `layout_clock_weak` and
-  `eco_clock_weak` cannot pass their clean runs while this stays open.
-- Routing (frozen only): four M1 spacing markers at two `A2O1A1Ixp33` cells, where the router
-  wrote a patch below the C input's via 10 nm from the Y output; they are in the database as the
-  route wrote it, before the route fix. The ECO replaces every such cell and routes again, and
-  its routing check passes.
+  checks cannot run. This is listed as a fault of the command (tried again in runs eco-3 and
+  full-4), and the project's own `make ir_budget` stands in: 1.38% on VDD and 1.30% on VSS against 2.5% (run full-4),
+  1.39% and 1.34% for the ECO (run eco-3).
+- Clock slew at TT (ECO only): run eco-3 keeps run full-3's tree, whose pins below the window
+  sums' clock gates read up to 76.6 ps (18 pins) against 60 ps, so the fault `eco_clock_weak`
+  cannot pass its clean run. The frozen tree of run full-4 splits those branches and reads
+  52.4 ps at TT (65.9 ps at SS), and the frozen fault `layout_clock_weak` passes. The ECO on run
+  full-4's database is the next step.
 
-Hold of the frozen design at +1.3 ps is thin: the route fix's setup swaps, which keep 25 ps of
-setup for the ECO, are taken back only when hold turns negative. The ECO's setup margin is
-+0.4 ps, after a closing step of threshold-voltage swaps whose timing equals the sign-off's.
+Closed in run full-4: the routing markers of the frozen design (a route edit moves the access
+via off the end of an `A2O1A1Ixp33` C input, runs/full-4), the frozen clock slew and its fault.
+Hold of the frozen design is +3.2 ps. The ECO's setup margin is +0.4 ps, after a closing step
+of threshold-voltage swaps whose timing equals the sign-off's.
 
 RTL freeze: the RTL is frozen at commit 328dd0b. An RTL change needs a reason from a report, a
 review or a failing test.
@@ -83,31 +84,31 @@ changed. Its sign-off, release run, own checks and views were run by hand there,
 
 ## Targets and results
 
-Frozen design: run full-3, `make signoff` in a build folder that started empty (RTL 328dd0b,
-flow and sign-off configuration of commit 8540ed6, faults again at c51c8c5), the sign-off and
-the own checks on the route fix's database. ECO: run eco-3 on run full-3's database (rounds at
-commits 8540ed6, 022bb4b and 534536b, closing step at f7cf45e), its recorded sign-off and
-release run at commit 703fda7. Slack is at SS with 5% OCV and 28 ps of setup and 8 ps of hold
-uncertainty.
+Frozen design: run full-4, the tree stage onward at commit 7996597 in run full-3's build folder
+(synthesis to placement unchanged, RTL 328dd0b), then the route fix with the route edit, the
+recorded sign-off and the own checks at commit 6c73ed7 on the route fix's database. ECO: run
+eco-3 on run full-3's database (rounds at commits 8540ed6, 022bb4b and 534536b, closing step at
+f7cf45e), its recorded sign-off and release run at commit 703fda7. Slack is at SS with 5% OCV
+and 28 ps of setup and 8 ps of hold uncertainty.
 
-| Target | Frozen design (full-3) | ECO (eco-3) | Source |
+| Target | Frozen design (full-4) | ECO (eco-3) | Source |
 |---|---|---|---|
-| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +26.0 ps | +0.4 ps (+0.412), TNS 0 | sign-off slack |
-| Hold at SS and FF | +1.3 ps | +10.0 ps (worst of SS and FF; +22.6 ps at SS by the closing step's extraction) | sign-off slack |
-| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; port registers within 27.9 ps of the mean at SS (47.1 ps allowed) | met; port registers within 28.0 ps of the mean at SS (47.1 ps allowed) | sign-off clocks, make check_layout |
-| Clock slew at most 60 ps at TT, every pin of the tree | 44.9 ps at register and macro clock pins; 73.3 ps on 17 tree pins below the window sums' clock gates (open) | 47.4 ps at register and macro clock pins; 76.6 ps on 18 tree pins below the window sums' clock gates (open, frozen tree kept) | sign-off clocks, make check_layout |
-| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6; 53,896 after routing, 6,223 um2 | 55,102 logic cells after the ECO, 6,724 um2 | sign-off size |
+| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +25.7 ps | +0.4 ps (+0.412), TNS 0 | sign-off slack |
+| Hold at SS and FF | +3.2 ps | +10.0 ps (worst of SS and FF; +22.6 ps at SS by the closing step's extraction) | sign-off slack |
+| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; port registers within 26.4 ps of the mean at SS (47.1 ps allowed) | met; port registers within 28.0 ps of the mean at SS (47.1 ps allowed) | sign-off clocks, make check_layout |
+| Clock slew at most 60 ps at TT, every pin of the tree | met: 52.4 ps at the worst tree pin, 41.5 ps at register and macro clock pins (65.9 and 49.8 ps at SS) | 47.4 ps at register and macro clock pins; 76.6 ps on 18 tree pins below the window sums' clock gates (open, frozen tree kept) | sign-off clocks, make check_layout |
+| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6; 53,900 after routing, 6,228 um2 | 55,102 logic cells after the ECO, 6,724 um2 | sign-off size |
 | Four symbols per cycle | 4.0 in the workload run | same RTL | sign-off bench |
 | SLVT at most 28% of cells | 27.0% | 27.0% | make check_layout |
-| Starting utilization 51%, outline 2:3, die at most 16,470 um2 | 0.512, core 102.6 x 153.9 um, die 16,462 um2 | unchanged (final 0.574 with macros) | make check_layout, sign-off goals |
-| One third of M7 free for the chip | 1,457 of 1,603 tracks free, all of the six stripes | 1,406 of 1,603 free, all of the six stripes | make check_layout |
+| Starting utilization 51%, outline 2:3, die at most 16,470 um2 | 0.512, core 102.6 x 153.9 um, die 16,462 um2 (final 0.543 with macros) | unchanged (final 0.574 with macros) | make check_layout, sign-off goals |
+| One third of M7 free for the chip | 1,463 of 1,603 tracks free, all of the six stripes | 1,406 of 1,603 free, all of the six stripes | make check_layout |
 | Signals on M1 to M7, supply on M8 and M9 | met | met | sign-off routing |
-| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.31% (own check; the sign-off's is open) | VDD 1.39%, VSS 1.34% (own check; the sign-off's is open) | make ir_budget |
+| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.30% (own check; the sign-off's is open) | VDD 1.39%, VSS 1.34% (own check; the sign-off's is open) | make ir_budget |
 | Full scan, 16 chains | 16 chains of 297 and 298; shift simulation passes | shift simulation passes on the ECO netlist (16 chains, 4,757 flip-flops) | make check_placement, make scan_shift |
 | No unknown output after reset | none on the RTL; on the netlist no unknown control output, and known, equal outputs from three power-up states | the same on the ECO netlist | make reset_x, make reset_x_gates |
-| Routing, DRC, LVS | 4 M1 spacing markers (open); DRC and LVS pass | routing (0 markers), DRC and LVS pass | sign-off |
+| Routing, DRC, LVS | 0 markers after the route edit; DRC and LVS pass | routing (0 markers), DRC and LVS pass | sign-off |
 | Coverage and mutants | 100% of lines and branches; every mutant caught | same RTL; coverage and mutants pass in the ECO sign-off | sign-off, in CI |
-| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,918 banned instances (11,782 to swap, 1,136 to split; ECO log) | 0 banned; 421 of 54,722 instances (0.77%) changed or added beyond the replacements; macros, outline and pins unchanged | make eco_count |
+| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,921 banned instances (11,785 to swap, 1,136 to split; log of the ECO's first round on it) | 0 banned; 421 of 54,722 instances (0.77%) changed or added beyond the replacements; macros, outline and pins unchanged | make eco_count |
 
 ## Sign-off
 
