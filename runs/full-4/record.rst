@@ -237,7 +237,36 @@ Own checks
 
 The layout picture is ``cpr_final.png`` in this folder (``make layout_image``).
 
-Release run: see below.
+ECO starting figure
+-------------------
+
+The ECO's start stage times this database with the kit update's extraction rules (capacitance
+12% higher on M1 to M3 and 8% on M4 to M7) before any change (``6_eco_start_extract.log``,
+started under `make eco` at commit 6c73ed7)::
+
+    setup_wns_slow 5.34
+    hold_wns_slow 8.01
+    hold_wns_fast 6.89
+
+Setup at the raised capacitance is +5.3 ps (run full-3: +6.3 ps), so the ECO starts with
+positive slack.
+
+Release run
+-----------
+
+``signoff run signoff/cpr.toml --release --out build/signoff/release_cpr`` (four jobs, commit
+6c73ed7 with the recorded figures) on the same database, where no pending row may stand::
+
+    ERROR power        0 of 1 items passed
+    ERROR ir           0 of 1 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  faults       10 of 10 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL cpr (not signed off): 28 passed; failed: power, ir; not applicable: frozen,
+    antenna, rebuilt, levels
+
+Only the tool rows fail (run full-3's release run also failed routing and faults). Release 1.0
+is therefore not made.
 
 Not done
 --------

@@ -33,7 +33,8 @@ open rows of [signoff/pending](signoff/pending).
   faults), and only power and ir are open, on the tool row below. Every own check passes. The
   run rebuilt the tree stage onward in run full-3's build folder (synthesis to placement were
   unchanged), and after its first sign-off the route fix was redone with the route edit. It
-  is not one `make signoff` from an empty folder.
+  is not one `make signoff` from an empty folder. Release run (commit 6c73ed7): SIGNOFF FAIL,
+  28 checks pass and only power and ir fail.
 - Kit-update ECO, run eco-3 ([runs/eco-3](runs/eco-3/record.rst)), taken on run full-3's
   database: SIGNOFF OPEN, 27 checks pass, among them setup (+0.4 ps), hold (+10.0 ps), slew and
   capacitance at the raised capacitance, routing, DRC, LVS, equivalence, gate-level simulation
@@ -136,7 +137,8 @@ what the command does not measure, or cannot run here:
   scan targets, with both modes' SDC (in CI).
 
 Each own check is seen to fail on a planted fault, through the `[[fault]]` entries of the
-sign-off configurations, except `make ir_budget`, whose failing run on run full-1 is recorded in
+sign-off configurations, except `make ir_budget`, whose failing runs (memories at the stand-in
+Liberty's power on run full-1, and a grid fed from one VDD pin on run full-3) are recorded in
 [runs/ir-budget.rst](runs/ir-budget.rst).
 
 ## Hand-off views
