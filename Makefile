@@ -36,7 +36,9 @@ hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 
 SYNTH_HASH := $(call hash,$(NUM_PHASES) $(DONT_USE) $(shell $(call config_until,FLOORPLAN) | sha256sum),$(RTL) constraints/cpr_func.sdc constraints/cpr_flow.sdc)
 FLOORPLAN_HASH := $(call hash,$(SYNTH_HASH) $(shell $(call config_until,PLACEMENT) | sha256sum),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl)
-PLACE_HASH := $(call hash,$(FLOORPLAN_HASH) $(shell $(call config_until,TIMING REPAIR) | sha256sum),flow/global_place_post.tcl flow/scan_stitch.tcl flow/timing_report.tcl)
+# Placement is the first stage that reads the layer RC and runs on several threads; both count
+# from here on, since timing-driven placement gave other buffers with either changed.
+PLACE_HASH := $(call hash,$(FLOORPLAN_HASH) $(NUM_CORES) $(CPR_LAYER_RC_BASE) $(shell $(call config_until,TIMING REPAIR) | sha256sum),flow/global_place_post.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/layer_rc.tcl)
 REPAIR_HASH := $(call hash,$(PLACE_HASH) $(CPR_LAYER_RC_BASE) $(shell $(call config_until,CLOCK TREE) | sha256sum),flow/timing_report.tcl flow/layer_rc.tcl)
 CTS_HASH := $(call hash,$(REPAIR_HASH) $(shell $(call config_until,GLOBAL ROUTE) | sha256sum),flow/cts_pre.tcl flow/cts_post.tcl constraints/cpr_flow.sdc)
 GRT_HASH := $(call hash,$(CTS_HASH) $(shell $(call config_until,DETAILED ROUTE) | sha256sum),flow/global_route_post.tcl)

@@ -26,7 +26,8 @@ ECO_INPUTS := $(ECO_SET_RC) $(ECO_RCX_RULES) $(ECO_DONT_USE)
 ECO_ROUNDS ?= 3
 ECO_LATER_ROUNDS := $(wordlist 2,$(ECO_ROUNDS),1 2 3 4 5 6 7 8 9)
 
-ECO_HASH_1 := $(call hash,$(FIX_HASH) $(ECO_START) $(ECO_INPUTS),eco/eco.tcl eco/extract.tcl $(wildcard $(ECO_INPUTS)))
+# The rounds route on ECO_THREADS threads, and routing repeats only at one thread count.
+ECO_HASH_1 := $(call hash,$(FIX_HASH) $(ECO_THREADS) $(ECO_START) $(ECO_INPUTS),eco/eco.tcl eco/extract.tcl $(wildcard $(ECO_INPUTS)))
 # From round ECO_SKEW_FROM_ROUND on, a round first delays the clock of endpoint registers that
 # the sizing of the round before could not bring to the margin (eco/eco_skew.tcl).
 ECO_SKEW_FROM_ROUND ?= 3

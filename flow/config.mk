@@ -57,13 +57,12 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/timing_report.tcl
-
-# TIMING REPAIR
-# Repair from placement on sees the kit's cut resistances, and placement wires carry 10% more
-# capacitance and 20% more resistance, which brings the estimate level with the sign-off's
-# extraction on three quarters of the nets (runs/rc-correlation.rst).
+# Timing-driven global placement and every repair after it see the kit's cut resistances, and
+# placement wires carry 10% more capacitance and 20% more resistance, which brings the estimate
+# level with the sign-off's extraction on three quarters of the nets (runs/rc-correlation.rst).
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
+# TIMING REPAIR
 # Hold is repaired with 10 ps to spare beyond the uncertainty, since the flow estimates its
 # parasitics and sign-off extracts its own.
 export HOLD_SLACK_MARGIN = 10
