@@ -112,7 +112,7 @@ How many changes count
 - any other instance counts as changed if its master, place, orientation or connections differ,
   or if it is removed, and as added if it is new;
 - the share is the changed and added instances over the frozen database's instances without
-  fill and taps (55,361 in run full-1), and must be at most 5%;
+  fill and taps (54,726 in run full-4), and must be at most 5%;
 - no instance may use a banned master, and the macros' names, masters, places and orientations,
   the outline and the pins must equal the frozen database's.
 
@@ -121,13 +121,13 @@ It fails on any of these and when it cannot read a database or the list of banne
 Figures
 -------
 
-Setup at SS, hold at SS and FF, func mode, with the 5% derates and the uncertainties of the
-limits. The first column is the sign-off of run full-3 on the original kit. The second is
-``eco/extract.tcl`` on the same database at the raised capacitance, before any change. The third
-is the ECO database of run eco-3 (runs/eco-3): its recorded sign-off at the raised capacitance,
-with the closing step's extraction where the sign-off gives one worst figure only; the two read
-the same setup (+0.412 ps and +0.41 ps), as they did on the second round's database (-9.234 ps
-and -9.23 ps).
+Setup at SS, hold at SS and FF, with the 5% derates and the uncertainties of the limits. The
+first column is the recorded sign-off of run full-4 on the original kit. The second is
+``eco/extract.tcl`` on the same database at the raised capacitance, before any change (func
+mode). The third is the ECO database of run eco-4 (runs/eco-4), taken by ``make eco`` on run
+full-4's database: its recorded sign-off at the raised capacitance, worst of the func and shift
+modes. The sign-off's setup (+0.79 ps) equals the closing step's extraction (+0.79 ps), as it did
+in runs eco-3 (+0.412 and +0.41 ps) and on run eco-3's second round (-9.234 and -9.23 ps).
 
 .. list-table::
    :header-rows: 1
@@ -137,53 +137,55 @@ and -9.23 ps).
      - Frozen, raised capacitance
      - After the ECO
    * - Setup WNS at SS (ps)
-     - +26.0
-     - +6.3
-     - +0.4
+     - +25.7
+     - +5.3
+     - +0.8 (+0.79)
    * - Setup TNS at SS (ps)
      - 0
      - 0
      - 0
    * - Hold WNS at SS / FF (ps)
-     - +1.3 (worst of both)
-     - +6.3 / +5.9
-     - +22.6 / +10.0 (sign-off, worst of both: +9.99)
+     - +3.2 / +6.2 (the SS figure in the shift mode)
+     - +8.0 / +6.9 (func)
+     - +14.2 / +2.7 (the SS figure in the shift mode; func +29.0 at SS)
    * - Slew misses at SS
      - 0
      - 6
      - 0
    * - Banned instances
-     - 12,918
-     - 12,918
+     - 12,921
+     - 12,921
      - 0
    * - Instances replaced (swapped / split)
      -
      -
-     - 11,782 / 1,136
+     - 11,785 / 1,136
    * - Resized, added, moved, reconnected, removed
      -
      -
-     - 269 resized, 70 added, 0 moved, 82 reconnected, 0 removed
+     - 227 resized, 52 added, 0 moved, 67 reconnected, 0 removed
    * - Share against the 5%
      -
      -
-     - 421 of 54,722 (0.77%)
+     - 346 of 54,726 (0.63%)
 
-By the stages' own extraction, setup went from +6.3 ps at the start to -39.3 ps after the first
-round, -9.2 ps after the second, -4.0 ps after the third and +0.4 ps after the closing step;
+By the stages' own extraction, setup went from +5.3 ps at the start to -49.3 ps after the first
+round, -5.6 ps after the second, -2.4 ps after the third and +0.8 ps after the closing step;
 each route of every signal net moved it by a few ps either way, and the closing step, which
-changes no wire, is the one whose figure the sign-off repeats. Of the 70 added cells, 29 come from
-the first two rounds (the first round's 23 hold buffers among them) and 41 are the third
-round's clock delay buffers; the resized cells are the repair rounds' and the closing step's
-changes of master.
+changes no wire, is the one whose figure the sign-off repeats. Of the 52 added cells, 23 come
+from the first round (18 hold buffers, 3 slew buffers, 2 load-splitting buffers) and 29 are the
+third round's clock delay buffers; the resized cells are the repair rounds' and the closing
+step's changes of master.
 
-The ECO database of run eco-3 meets the kit update's terms in its recorded sign-off (SIGNOFF
-OPEN, 27 checks passing): no banned instance, outline, pins and macros unchanged, setup, hold,
-slew and capacitance met at the raised capacitance, routing, DRC, LVS, equivalence and
-gate-level simulation passing. Open are the power and ir checks, which the command cannot run on
-the specification's memory power, and the fault ``eco_clock_weak``, whose clean run fails on the
-frozen tree's clock slew at TT (74.4 ps against 60 ps), which the ECO keeps.
+The ECO database of run eco-4 meets the kit update's terms in its recorded sign-off: no banned
+instance, outline, pins and macros unchanged, setup, hold, slew and capacitance met at the raised
+capacitance, routing, DRC, LVS, equivalence and gate-level simulation passing, and the clock
+tree at most 53.7 ps at TT (the fault ``eco_clock_weak`` now fails on its fault and passes
+clean). Open are the power and ir checks, which `signoff` 1.6d cannot run on the
+specification's memory power (signoff/pending); the project's ``make ir_budget`` reads 1.39% on
+VDD and 1.32% on VSS. Hold at FF is met with little to spare (+2.7 ps).
 
 Earlier runs: run eco-1 (one round, on run full-2's database) ended at -46.4 ps with two slew
-misses; run eco-2 (two rounds on run full-3's database) stopped in its second route
-(runs/eco-1, runs/eco-2).
+misses; run eco-2 (two rounds on run full-3's database) stopped in its second route; run eco-3
+(the same stages on run full-3's database) ended at +0.4 ps with the frozen tree's clock slew
+open (runs/eco-1, runs/eco-2, runs/eco-3).

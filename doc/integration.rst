@@ -6,7 +6,7 @@ ASAP7 (core 102.6 x 153.9 um). Its signals are routed on M1 to M7 and its supply
 up to M9, where the supply pins are. The chip routes the ports at the four edges, connects
 VDD and VSS on M9, and may cross the block on M7 inside six reserved stripes. Everything here
 is taken from the Geretsried-CPR interface and specification documents and from the routed
-database of run eco-3, the kit-update ECO on the frozen database of run full-3. Positions
+database of run eco-4, the kit-update ECO on the frozen database of run full-4. Positions
 follow the floorplan, which is fixed. The timing figures come from that run and will change with
 a new database.
 
@@ -147,7 +147,7 @@ y = 1.611 to 155.529 um. The chip must connect to every strap of both nets.
      - 3.78 + 16.2 k, k = 0 to 6
 
 Both rails reach both edges. With the memories at their 1.5 mW budget, the block's own static
-drop was 1.39% on VDD and 1.34% on VSS in run eco-3 (the project's own check, since the
+drop was 1.39% on VDD and 1.32% on VSS in run eco-4 (the project's own check, since the
 sign-off cannot take the memories' budget). The chip's drop comes on top of it.
 
 M7 reservation
@@ -179,7 +179,7 @@ they cover 34.56 um, 0.337 of the core width.
 The floorplan places the stripes as M7 obstructions of the block, so no signal wire or supply
 strap of the block enters them. The block's M7 straps run in pairs in the middle of each gap
 between stripes. Every track inside the stripes is free, with the spacing to the block's own M7
-shapes counted (layout check of run eco-3, 1,406 of 1,603 M7 tracks free over the block).
+shapes counted (layout check of run eco-4, 1,409 of 1,603 M7 tracks free over the block).
 
 In the abstract, M7 is obstructed everywhere except the stripes. The M7 obstructions end
 0.016 um outside each stripe and carry a design rule width of 0.032 um, so that a chip wire of
@@ -215,7 +215,7 @@ its own constraint file.
      - ``cpr_shift.sdc``
 
 Port delays count from the mean clock arrival at the block's registers, not from the clock port.
-The mean arrival was 281.7 ps at SS, 208.0 ps at TT and 167.9 ps at FF in run eco-3. The budgets below thus
+The mean arrival was 284.9 ps at SS, 210.2 ps at TT and 169.5 ps at FF in run eco-4. The budgets below thus
 assume outside registers clocked at that mean, and the chip's clock tree must balance its sinks
 against the block's insertion delay, which the timing models hold.
 
@@ -316,12 +316,12 @@ applies its own. The cell area in the models is the die area.
 The block's constraint files place the port budgets through the sign-off's helper, which
 measures the mean clock arrival in the routed block and is not available to integration. The
 copies in the views name the register whose clock arrival is nearest that mean at SS, TT and FF
-at once (``g_stream[0].u_derotate.q_turned[2]$_DFF_P_/CLK`` in run eco-3) as the
+at once (``status_pipe[7][0]$_DFF_P_/CLK`` in run eco-4) as the
 reference pin of every port delay. The sign-off chooses at each corner alone, so it may take a
 neighbouring register. The copies read with the netlist or the database of the same run only.
 
-Latest clock insertion of the models (``clk`` to the register clock pins) in run eco-3 is
-298.0 ps at SS, 224.2 ps at TT and 182.4 ps at FF.
+Latest clock insertion of the models (``clk`` to the register clock pins) in run eco-4 is
+305.2 ps at SS, 226.8 ps at TT and 187.8 ps at FF.
 
 What is estimated
 -----------------

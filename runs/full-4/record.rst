@@ -268,12 +268,16 @@ Release run
 Only the tool rows fail (run full-3's release run also failed routing and faults). Release 1.0
 is therefore not made.
 
-Not done
---------
+Not done, and traced later
+--------------------------
 
-- The kit-update ECO was not run on this database. The first ECO round had started under
-  `make signoff` and was stopped when the route edit changed the frozen database. The ECO
-  figures in the README are still run eco-3's, on run full-3's database.
-- Hold at sign-off is +3.2 ps before the route edit, above run full-3's +1.3 ps and below the
-  route fix's own +5.5 ps. The difference between the route fix's extraction and the sign-off's
-  hold was not traced.
+- The kit-update ECO was not run on this database under this run's `make signoff`: the first
+  ECO round had started and was stopped when the route edit changed the frozen database. It
+  was run afterwards by `make eco` at commit 6c73ed7 as run eco-4 (runs/eco-4).
+- Hold at sign-off (+3.2 ps) against the route fix's own +5.5 ps. Read from the sign-off's
+  reports afterwards: the worst hold is in the shift mode at SS, from the port ``scan_in[13]``
+  through ``scan_in_buffer_13`` to ``status_pipe[4][48]$_DFF_P_/SI`` (+3.2 ps), with the input
+  delay counted from the mean register clock arrival as the sign-off's shift constraints place
+  it. The func mode reads +25.8 ps at SS and +6.2 ps at FF, and the FF figure equals the route
+  fix's. The route fix times the flow's constraints only, where scan enable is free; whether its
+  +5.5 ps at SS is the same scan path was not read.

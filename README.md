@@ -19,48 +19,47 @@ the frozen routed database.
 - Design review: [doc/design_review.rst](doc/design_review.rst)
 - Runs: [runs/](runs/)
 
-![Routed layout of the ECO database, run eco-3](runs/eco-3/cpr_eco.png)
+![Routed layout of the ECO database, run eco-4](runs/eco-4/cpr_eco.png)
 
 The frozen design's layout (run full-4) is [runs/full-4/cpr_final.png](runs/full-4/cpr_final.png).
 
 ## Status
 
-Release 1.0 is not made: neither configuration gives SIGNOFF PASS, and the release runs fail on
-open rows of [signoff/pending](signoff/pending).
+Release 1.0 is not made: neither configuration gives SIGNOFF PASS. In both, every check passes
+except power and ir, which `signoff` 1.6d cannot run on the specification's memory power (the
+tool rows of [signoff/pending](signoff/pending)).
 
 - Frozen design, run full-4 ([runs/full-4](runs/full-4/record.rst)): SIGNOFF OPEN, 27 checks
   pass (setup +25.7 ps, hold +3.2 ps, routing, DRC, LVS, equivalence, gate-level simulation,
-  faults), and only power and ir are open, on the tool row below. Every own check passes. The
-  run rebuilt the tree stage onward in run full-3's build folder (synthesis to placement were
-  unchanged), and after its first sign-off the route fix was redone with the route edit. It
-  is not one `make signoff` from an empty folder. Release run (commit 6c73ed7): SIGNOFF FAIL,
-  28 checks pass and only power and ir fail.
-- Kit-update ECO, run eco-3 ([runs/eco-3](runs/eco-3/record.rst)), taken on run full-3's
-  database: SIGNOFF OPEN, 27 checks pass, among them setup (+0.4 ps), hold (+10.0 ps), slew and
-  capacitance at the raised capacitance, routing, DRC, LVS, equivalence, gate-level simulation
-  and the frozen outline, pins and macros. Power and ir (the same tool rows) and faults (the
-  clock-slew fault below) are open. No banned cell, and 0.77% of the instances changed beyond
-  the replacements. Release run (commit 703fda7): SIGNOFF FAIL, 28 checks pass and only power,
-  ir and faults fail, the three open rows. The ECO has not yet been run on run full-4's
-  database, so it keeps run full-3's tree.
+  faults), and only power and ir are open. Every own check passes. The run rebuilt the tree
+  stage onward in run full-3's build folder (synthesis to placement were unchanged), and after
+  its first sign-off the route fix was redone with the route edit. It is not one `make signoff`
+  from an empty folder. Release run (commit 6c73ed7): SIGNOFF FAIL, 28 checks pass and only
+  power and ir fail.
+- Kit-update ECO, run eco-4 ([runs/eco-4](runs/eco-4/record.rst)), taken by `make eco` on run
+  full-4's database: SIGNOFF FAIL with 27 checks passing in its recorded sign-off (commit
+  6c73ed7), among them setup (+0.79 ps), hold (+2.7 ps), slew and capacitance at the raised
+  capacitance, routing, DRC, LVS, equivalence, gate-level simulation, clocks and the frozen
+  outline, pins and macros; power and ir open on the tool rows, and faults failing only on the
+  pending row of `eco_clock_weak`, whose fault now fails and whose clean run passes (the row
+  was removed, commit 748ab1c). No banned cell, and 0.63% of the instances changed beyond the
+  replacements. Every own check on the ECO database passes. Release run (commit dbe7aa2):
+  SIGNOFF FAIL, 29 checks pass and only power and ir fail.
 
 Open, each with a row in signoff/pending:
 
 - Power and static drop (both configurations): the specification brings each memory to its
   1.5 mW budget by a negative added power, which `signoff` 1.6d refuses, so its power and ir
-  checks cannot run. This is listed as a fault of the command (tried again in runs eco-3 and
-  full-4), and the project's own `make ir_budget` stands in: 1.38% on VDD and 1.30% on VSS against 2.5% (run full-4),
-  1.39% and 1.34% for the ECO (run eco-3).
-- Clock slew at TT (ECO only): run eco-3 keeps run full-3's tree, whose pins below the window
-  sums' clock gates read up to 76.6 ps (18 pins) against 60 ps, so the fault `eco_clock_weak`
-  cannot pass its clean run. The frozen tree of run full-4 splits those branches and reads
-  52.4 ps at TT (65.9 ps at SS), and the frozen fault `layout_clock_weak` passes. The ECO on run
-  full-4's database is the next step.
+  checks cannot run. This is listed as a fault of the command (tried again in runs eco-3, full-4
+  and eco-4), and the project's own `make ir_budget` stands in: 1.38% on VDD and 1.30% on VSS
+  against 2.5% (run full-4), 1.39% and 1.32% for the ECO (run eco-4).
 
-Closed in run full-4: the routing markers of the frozen design (a route edit moves the access
-via off the end of an `A2O1A1Ixp33` C input, runs/full-4), the frozen clock slew and its fault.
-Hold of the frozen design is +3.2 ps. The ECO's setup margin is +0.4 ps, after a closing step
-of threshold-voltage swaps whose timing equals the sign-off's.
+Closed in runs full-4 and eco-4: the routing markers of the frozen design (a route edit moves
+the access via off the end of an `A2O1A1Ixp33` C input, runs/full-4), the clock slew at TT of
+both databases (52.4 ps frozen, 53.7 ps after the ECO, against 60 ps) and both clock-slew
+faults. Hold is met with little to spare: +3.2 ps in the frozen design (shift mode at SS, a
+scan input port), +2.7 ps after the ECO (func mode at FF). The ECO's setup margin is +0.79 ps,
+after a closing step of threshold-voltage swaps whose timing equals the sign-off's.
 
 RTL freeze: the RTL is frozen at commit 328dd0b. An RTL change needs a reason from a report, a
 review or a failing test.
@@ -72,44 +71,43 @@ the frozen database in three rounds and a closing step ([doc/eco.rst](doc/eco.rs
 round swaps the banned cells to the next drive, splits the three cells without one, repairs at
 the raised capacitance and routes every signal net again; the second and third repair on the
 round before's own extraction, keeping only changes that lower the total negative slack, and
-route again on the guides; the third first delays the clock of 41 endpoint registers by a
-buffer where they have slack to give; the closing step swaps threshold voltages only, so its
-timing is the sign-off's. By the stages' extraction at SS, run eco-3 went from +6.3 ps (frozen
-database at the raised capacitance) to -39.3 ps (first round), -9.2 ps (second), -4.0 ps
-(third) and +0.4 ps (closing step), with no banned cell and 0.77% of the instances changed
-beyond the replacements. Run eco-3 ran its stages by `make eco` in run full-3's build folder
-over three commits whose ECO scripts are those at 703fda7; the second round's database was
-moved into the stage layout of commit 534536b by hand, with its stamp, since its script had not
-changed. Its sign-off, release run, own checks and views were run by hand there, not through
-`make signoff`, and no clean checkout has rebuilt the three rounds in one go.
+route again on the guides; the third first delays the clock of endpoint registers by a buffer
+where they have slack to give (29 in run eco-4); the closing step swaps threshold voltages only,
+so its timing is the sign-off's. By the stages' extraction at SS, run eco-4 went from +5.3 ps
+(frozen database at the raised capacitance) to -49.3 ps (first round), -5.6 ps (second),
+-2.4 ps (third) and +0.8 ps (closing step), with no banned cell and 0.63% of the instances
+changed beyond the replacements. Run eco-4 ran all its stages in one `make eco` at commit
+6c73ed7 in run full-4's build folder; its sign-off, own checks and views followed there by
+`make signoff_eco`, `make own_checks_eco` and `make views`. No clean checkout has yet run the
+ECO part of `make signoff` in one go.
 
 ## Targets and results
 
 Frozen design: run full-4, the tree stage onward at commit 7996597 in run full-3's build folder
 (synthesis to placement unchanged, RTL 328dd0b), then the route fix with the route edit, the
 recorded sign-off and the own checks at commit 6c73ed7 on the route fix's database. ECO: run
-eco-3 on run full-3's database (rounds at commits 8540ed6, 022bb4b and 534536b, closing step at
-f7cf45e), its recorded sign-off and release run at commit 703fda7. Slack is at SS with 5% OCV
-and 28 ps of setup and 8 ps of hold uncertainty.
+eco-4 on run full-4's database, `make eco`, its recorded sign-off, own checks and views at
+commit 6c73ed7, its release run at commit dbe7aa2. Slack is at SS with 5% OCV and 28 ps of
+setup and 8 ps of hold uncertainty.
 
-| Target | Frozen design (full-4) | ECO (eco-3) | Source |
+| Target | Frozen design (full-4) | ECO (eco-4) | Source |
 |---|---|---|---|
-| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +25.7 ps | +0.4 ps (+0.412), TNS 0 | sign-off slack |
-| Hold at SS and FF | +3.2 ps | +10.0 ps (worst of SS and FF; +22.6 ps at SS by the closing step's extraction) | sign-off slack |
-| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; port registers within 26.4 ps of the mean at SS (47.1 ps allowed) | met; port registers within 28.0 ps of the mean at SS (47.1 ps allowed) | sign-off clocks, make check_layout |
-| Clock slew at most 60 ps at TT, every pin of the tree | met: 52.4 ps at the worst tree pin, 41.5 ps at register and macro clock pins (65.9 and 49.8 ps at SS) | 47.4 ps at register and macro clock pins; 76.6 ps on 18 tree pins below the window sums' clock gates (open, frozen tree kept) | sign-off clocks, make check_layout |
-| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6; 53,900 after routing, 6,228 um2 | 55,102 logic cells after the ECO, 6,724 um2 | sign-off size |
+| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +25.7 ps | +0.79 ps, TNS 0 | sign-off slack |
+| Hold at SS and FF | +3.2 ps | +2.7 ps (worst of SS and FF, func at FF; +14.2 ps at SS in the shift mode) | sign-off slack |
+| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; port registers within 26.4 ps of the mean at SS (47.1 ps allowed) | met; port registers within 26.7 ps of the mean at SS (47.1 ps allowed) | sign-off clocks, make check_layout |
+| Clock slew at most 60 ps at TT, every pin of the tree | met: 52.4 ps at the worst tree pin, 41.5 ps at register and macro clock pins (65.9 and 49.8 ps at SS) | met: 53.7 ps at the worst tree pin, 42.6 ps at register and macro clock pins (68.1 and 49.8 ps at SS) | sign-off clocks, make check_layout |
+| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6; 53,900 after routing, 6,228 um2 | 55,088 logic cells after the ECO, 6,727 um2 | sign-off size |
 | Four symbols per cycle | 4.0 in the workload run | same RTL | sign-off bench |
 | SLVT at most 28% of cells | 27.0% | 27.0% | make check_layout |
 | Starting utilization 51%, outline 2:3, die at most 16,470 um2 | 0.512, core 102.6 x 153.9 um, die 16,462 um2 (final 0.543 with macros) | unchanged (final 0.574 with macros) | make check_layout, sign-off goals |
-| One third of M7 free for the chip | 1,463 of 1,603 tracks free, all of the six stripes | 1,406 of 1,603 free, all of the six stripes | make check_layout |
+| One third of M7 free for the chip | 1,463 of 1,603 tracks free, all of the six stripes | 1,409 of 1,603 free, all of the six stripes | make check_layout |
 | Signals on M1 to M7, supply on M8 and M9 | met | met | sign-off routing |
-| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.30% (own check; the sign-off's is open) | VDD 1.39%, VSS 1.34% (own check; the sign-off's is open) | make ir_budget |
+| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.30% (own check; the sign-off's is open) | VDD 1.39%, VSS 1.32% (own check; the sign-off's is open) | make ir_budget |
 | Full scan, 16 chains | 16 chains of 297 and 298; shift simulation passes | shift simulation passes on the ECO netlist (16 chains, 4,757 flip-flops) | make check_placement, make scan_shift |
 | No unknown output after reset | none on the RTL; on the netlist no unknown control output, and known, equal outputs from three power-up states | the same on the ECO netlist | make reset_x, make reset_x_gates |
 | Routing, DRC, LVS | 0 markers after the route edit; DRC and LVS pass | routing (0 markers), DRC and LVS pass | sign-off |
 | Coverage and mutants | 100% of lines and branches; every mutant caught | same RTL; coverage and mutants pass in the ECO sign-off | sign-off, in CI |
-| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,921 banned instances (11,785 to swap, 1,136 to split; log of the ECO's first round on it) | 0 banned; 421 of 54,722 instances (0.77%) changed or added beyond the replacements; macros, outline and pins unchanged | make eco_count |
+| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,921 banned instances (11,785 to swap, 1,136 to split; log of the ECO's first round on it) | 0 banned; 346 of 54,726 instances (0.63%) changed or added beyond the replacements; macros, outline and pins unchanged | make eco_count |
 
 ## Sign-off
 
@@ -148,8 +146,8 @@ leaves the reserved M7 stripes free, a Liberty timing model at SS, TT and FF (on
 corner), the netlist, SPEF per corner with the kit update's rules, and a self-contained SDC for
 each mode. `make views_check` reads them back. Views that rest on the memory's typical-only
 model are marked as estimates. [doc/integration.rst](doc/integration.rst) describes them. They
-were built from run eco-3's database (commit 703fda7) and read back by `make views_check` (all
-items pass); that database is not signed off (SIGNOFF OPEN), so neither are the views.
+were built from run eco-4's database (commit 6c73ed7) and read back by `make views_check` (all
+items pass); that database is not signed off (power and ir open), so neither are the views.
 
 ## Tools
 

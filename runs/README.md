@@ -2,7 +2,7 @@
 
 One row per run that decided something. runs/signoff.csv holds the main figures of the last
 full sign-offs, written by `signoff run signoff/cpr.toml --record` (run full-4, route fix with the route edit) and
-`signoff run signoff/cpr_eco.toml --record` (run eco-3).
+`signoff run signoff/cpr_eco.toml --record` (run eco-4).
 Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the memories and
 28 ps of setup uncertainty, with ideal clocks before the tree. Routed runs give the sign-off's figures: setup at SS and the worst hold over SS and FF.
 
@@ -20,3 +20,4 @@ Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the me
 | eco-2 | 8540ed6 (first round), 61a6dbb (second round) | two-round ECO on run full-3: first round routed; second round repaired, its incremental route stopped twice with DRT-1231 and was not finished | -39.3 after round one, -9.6 after round two's repair (stage's extraction) | -1,139, -9.6 | +22.3 / +8.8 (stage's extraction) | | 1,207 after the second attempt's first pass | | [eco-2/record.rst](eco-2/record.rst) |
 | eco-3 | 8540ed6 (first round), 022bb4b (second), 534536b (third), f7cf45e (closing step), 703fda7 (sign-off) | three-round ECO on run full-3 with full routes on the guides, useful skew at 41 registers, threshold-voltage closing step; count, recorded sign-off, release run, own checks, views | +0.4 (sign-off; -9.2, -4.0 after the second and third routes) | 0 | +10.0 (worst of SS and FF) | | 0 router markers, DRC and LVS pass | cells 6,724 um2, 55,102 logic cells | [eco-3/record.rst](eco-3/record.rst) |
 | full-4 | 328dd0b (RTL), 7996597 (tree stage onward), b37bc73 (route edit), 6c73ed7 (sign-off) | tree stage to GDS in run full-3's build folder with split gated branches, route fix with hold to 5 ps, route edit, recorded frozen sign-off (SIGNOFF OPEN, power and ir only), own checks | +25.7 | 0 | +3.2 (worst of SS and FF) | 0 at global route | 0 router markers after the route edit (2 before), 0 deck | cells 6,228 um2 (sign-off), 53,900 logic cells | [full-4/record.rst](full-4/record.rst) |
+| eco-4 | 6c73ed7 (`make eco`, sign-off, own checks, views), dbe7aa2 (release run) | three-round ECO on run full-4 in one `make eco`: replacements, repairs, useful skew at 29 registers, threshold-voltage closing step; count, recorded sign-off, own checks, views, release run | +0.79 (sign-off; -49.3, -5.6, -2.4 after the three routes) | 0 | +14.2 / +2.7 (sign-off, SS in the shift mode, FF in func) | | 0 router markers, DRC and LVS pass | cells 6,727 um2, 55,088 logic cells | [eco-4/record.rst](eco-4/record.rst) |
