@@ -21,21 +21,37 @@ the frozen routed database.
 
 ![Routed layout of the ECO database, run eco-4](runs/eco-4/cpr_eco.png)
 
-The frozen design's layout (run full-4) is [runs/full-4/cpr_final.png](runs/full-4/cpr_final.png).
+The frozen design's layout (runs full-4 and full-5, the same picture) is
+[runs/full-4/cpr_final.png](runs/full-4/cpr_final.png).
+
+## Release 1.0
+
+Release 1.0 is the frozen design of run full-5 and the kit-update ECO of run eco-4, with the
+hand-off views of the ECO database. Neither configuration reaches SIGNOFF PASS. In both release
+runs every check passes except power and ir, which `signoff` 1.6d cannot run: it refuses the
+specification's negative added memory power, which brings each memory to its 1.5 mW budget.
+These two checks stand open as tool rows in [signoff/pending](signoff/pending), and the
+project's `make ir_budget` stands in for them (static drop 1.38% on VDD and 1.30% on VSS for
+the frozen design, 1.39% and 1.32% for the ECO, limit 2.5%). The release is made with those two
+rows open; no other check is open in either release run. The ECO part of run full-5's `make
+signoff` had not finished when this was written, so the ECO's figures are run eco-4's.
+
+| Release run | Configuration | Database | Commit | Result |
+|---|---|---|---|---|
+| frozen design | [signoff/cpr.toml](signoff/cpr.toml) | run full-5 (one `make signoff` from a clean checkout) | f42252e | SIGNOFF FAIL: 28 pass, only power and ir fail |
+| ECO | [signoff/cpr_eco.toml](signoff/cpr_eco.toml) | run eco-4 (`make eco` on run full-4's database, equal to run full-5's) | dbe7aa2 | SIGNOFF FAIL: 29 pass, only power and ir fail |
 
 ## Status
 
-Release 1.0 is not made: neither configuration gives SIGNOFF PASS. In both, every check passes
-except power and ir, which `signoff` 1.6d cannot run on the specification's memory power (the
-tool rows of [signoff/pending](signoff/pending)).
-
-- Frozen design, run full-4 ([runs/full-4](runs/full-4/record.rst)): SIGNOFF OPEN, 27 checks
-  pass (setup +25.7 ps, hold +3.2 ps, routing, DRC, LVS, equivalence, gate-level simulation,
-  faults), and only power and ir are open. Every own check passes. The run rebuilt the tree
-  stage onward in run full-3's build folder (synthesis to placement were unchanged), and after
-  its first sign-off the route fix was redone with the route edit. It is not one `make signoff`
-  from an empty folder. Release run (commit 6c73ed7): SIGNOFF FAIL, 28 checks pass and only
-  power and ir fail.
+- Frozen design, run full-5 ([runs/full-5](runs/full-5/record.rst)): one `make signoff` from a
+  clean checkout at commit f42252e into a new build folder (a first start at the commit before
+  was stopped in synthesis, whose inputs did not change). Its frozen sign-off is SIGNOFF
+  OPEN: 27 checks pass (setup +25.7 ps, hold +3.2 ps, routing, DRC, LVS, equivalence,
+  gate-level simulation, faults), and only power and ir are open, on the tool rows below. Every
+  own check passes. Its placed, routed and fixed databases equal run full-4's instance by
+  instance and wire by wire. Release run (commit f42252e): SIGNOFF FAIL, 28 checks pass, only
+  power and ir fail. The ECO part of that call was still running when these figures were
+  written.
 - Kit-update ECO, run eco-4 ([runs/eco-4](runs/eco-4/record.rst)), taken by `make eco` on run
   full-4's database: SIGNOFF FAIL with 27 checks passing in its recorded sign-off (commit
   6c73ed7), among them setup (+0.79 ps), hold (+2.7 ps), slew and capacitance at the raised
@@ -50,12 +66,14 @@ Open, each with a row in signoff/pending:
 
 - Power and static drop (both configurations): the specification brings each memory to its
   1.5 mW budget by a negative added power, which `signoff` 1.6d refuses, so its power and ir
-  checks cannot run. This is listed as a fault of the command (tried again in runs eco-3, full-4
-  and eco-4), and the project's own `make ir_budget` stands in: 1.38% on VDD and 1.30% on VSS
-  against 2.5% (run full-4), 1.39% and 1.32% for the ECO (run eco-4).
+  checks cannot run. This is listed as a fault of the command (tried again in runs eco-3, full-4,
+  eco-4 and full-5), and the project's own `make ir_budget` stands in: 1.38% on VDD and 1.30% on VSS
+  against 2.5% (runs full-4 and full-5), 1.39% and 1.32% for the ECO (run eco-4).
 
-Closed in runs full-4 and eco-4: the routing markers of the frozen design (a route edit moves
-the access via off the end of an `A2O1A1Ixp33` C input, runs/full-4), the clock slew at TT of
+Closed in runs full-4, full-5 and eco-4: one `make signoff` from a clean checkout reaches the
+frozen design's sign-off with only the tool rows open (run full-5); the routing markers of the
+frozen design (a route edit moves the access via off the end of an `A2O1A1Ixp33` C input,
+runs/full-4); the clock slew at TT of
 both databases (52.4 ps frozen, 53.7 ps after the ECO, against 60 ps) and both clock-slew
 faults. Hold is met with little to spare: +3.2 ps in the frozen design (shift mode at SS, a
 scan input port), +2.7 ps after the ECO (func mode at FF). The ECO's setup margin is +0.79 ps,
@@ -83,14 +101,13 @@ ECO part of `make signoff` in one go.
 
 ## Targets and results
 
-Frozen design: run full-4, the tree stage onward at commit 7996597 in run full-3's build folder
-(synthesis to placement unchanged, RTL 328dd0b), then the route fix with the route edit, the
-recorded sign-off and the own checks at commit 6c73ed7 on the route fix's database. ECO: run
-eco-4 on run full-4's database, `make eco`, its recorded sign-off, own checks and views at
-commit 6c73ed7, its release run at commit dbe7aa2. Slack is at SS with 5% OCV and 28 ps of
-setup and 8 ps of hold uncertainty.
+Frozen design: run full-5, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at
+commit f42252e (RTL 328dd0b), its frozen sign-off and `make own_checks` on its database; the
+database equals run full-4's. ECO: run eco-4 on run full-4's database, `make eco`, its recorded
+sign-off, own checks and views at commit 6c73ed7, its release run at commit dbe7aa2. Slack is at
+SS with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
 
-| Target | Frozen design (full-4) | ECO (eco-4) | Source |
+| Target | Frozen design (full-5) | ECO (eco-4) | Source |
 |---|---|---|---|
 | 1.0625 GHz (941.176 ps), setup at SS, func and shift | +25.7 ps | +0.79 ps, TNS 0 | sign-off slack |
 | Hold at SS and FF | +3.2 ps | +2.7 ps (worst of SS and FF, func at FF; +14.2 ps at SS in the shift mode) | sign-off slack |
