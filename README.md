@@ -73,9 +73,8 @@ Open, each with a row in signoff/pending:
 Closed in runs full-4, full-5 and eco-4: one `make signoff` from a clean checkout reaches the
 frozen design's sign-off with only the tool rows open (run full-5); the routing markers of the
 frozen design (a route edit moves the access via off the end of an `A2O1A1Ixp33` C input,
-runs/full-4); the clock slew at TT of
-both databases (52.4 ps frozen, 53.7 ps after the ECO, against 60 ps) and both clock-slew
-faults. Hold is met with little to spare: +3.2 ps in the frozen design (shift mode at SS, a
+runs/full-4); the clock slew at TT of both databases (52.4 ps frozen, 53.7 ps after the ECO,
+against 60 ps) and both clock-slew faults. Hold is met with little to spare: +3.2 ps in the frozen design (shift mode at SS, a
 scan input port), +2.7 ps after the ECO (func mode at FF). The ECO's setup margin is +0.79 ps,
 after a closing step of threshold-voltage swaps whose timing equals the sign-off's.
 
@@ -97,7 +96,9 @@ so its timing is the sign-off's. By the stages' extraction at SS, run eco-4 went
 changed beyond the replacements. Run eco-4 ran all its stages in one `make eco` at commit
 6c73ed7 in run full-4's build folder; its sign-off, own checks and views followed there by
 `make signoff_eco`, `make own_checks_eco` and `make views`. No clean checkout has yet run the
-ECO part of `make signoff` in one go.
+ECO part of `make signoff` to its end: in run full-5 its first round gave run eco-4's figures
+exactly (-49.31 ps, TNS -1,130.18 ps), and the run was stopped in a later round with the
+session.
 
 ## Targets and results
 
