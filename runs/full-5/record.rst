@@ -108,3 +108,12 @@ hours (run eco-4), so the ECO, its sign-off and the own checks of both databases
 record was written. Its stamps let a later `make signoff` in the same folder resume from the
 last finished round. Until it ends, the ECO figures of the README are run eco-4's, which ran the
 same ECO scripts on a frozen database equal to this one.
+
+Its start and first round read the same as run eco-4's (``6_eco_start_extract.log`` and
+``6_eco_1_extract.log``)::
+
+    start:       setup_wns_slow 5.34   setup_tns_slow 0.00      hold_wns_slow 8.01   hold_wns_fast 6.89
+    first round: setup_wns_slow -49.31 setup_tns_slow -1130.18  hold_wns_slow 17.16  hold_wns_fast 2.96
+
+The first round's stamp was written at 15:55. The run was stopped in a later round when the
+session ended.
