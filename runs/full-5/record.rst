@@ -114,6 +114,9 @@ Its start and first round read the same as run eco-4's (``6_eco_start_extract.lo
 
     start:       setup_wns_slow 5.34   setup_tns_slow 0.00      hold_wns_slow 8.01   hold_wns_fast 6.89
     first round: setup_wns_slow -49.31 setup_tns_slow -1130.18  hold_wns_slow 17.16  hold_wns_fast 2.96
+    second round: setup_wns_slow -5.65 setup_tns_slow -19.77    hold_wns_slow 16.48  hold_wns_fast 1.48
 
-The first round's stamp was written at 15:55. The run was stopped in a later round when the
-session ended.
+The first round's stamp was written at 15:55 and the second's at 17:19 (its route: 13,888
+markers after the first pass, 0 after the fifth, as in run eco-4). The run was stopped after
+that, in the third round, when the session ended; the stamps of both rounds stay in the build
+folder.

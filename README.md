@@ -96,8 +96,8 @@ so its timing is the sign-off's. By the stages' extraction at SS, run eco-4 went
 changed beyond the replacements. Run eco-4 ran all its stages in one `make eco` at commit
 6c73ed7 in run full-4's build folder; its sign-off, own checks and views followed there by
 `make signoff_eco`, `make own_checks_eco` and `make views`. No clean checkout has yet run the
-ECO part of `make signoff` to its end: in run full-5 its first round gave run eco-4's figures
-exactly (-49.31 ps, TNS -1,130.18 ps), and the run was stopped in a later round with the
+ECO part of `make signoff` to its end: in run full-5 its first two rounds gave run eco-4's
+figures exactly (-49.31 ps and -5.65 ps), and the run was stopped in the third round with the
 session.
 
 ## Targets and results
