@@ -32,7 +32,10 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 # Only the part of config.mk up to a stage's section counts for that stage.
 config_until = sed '/^\# $(1)$$/,$$d' flow/config.mk
-hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+# A hash counts paths inside the checkout from its root, so that a checkout at another path keeps
+# the stamps of a build folder that it gets back. (The kit update's stamp keeps its absolute path,
+# since the Liberty lists that it writes name the copies by absolute path.)
+hash = $(shell (echo '$(subst $(CURDIR)/,,$(1))'; cat $(2)) | sha256sum | cut -c1-16)
 
 SYNTH_HASH := $(call hash,$(NUM_PHASES) $(DONT_USE) $(shell $(call config_until,FLOORPLAN) | sha256sum),$(RTL) constraints/cpr_func.sdc constraints/cpr_flow.sdc)
 FLOORPLAN_HASH := $(call hash,$(SYNTH_HASH) $(shell $(call config_until,PLACEMENT) | sha256sum),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl)
