@@ -183,7 +183,15 @@ capacitance, routing, DRC, LVS, equivalence and gate-level simulation passing, a
 tree at most 53.7 ps at TT (the fault ``eco_clock_weak`` now fails on its fault and passes
 clean). Open are the power and ir checks, which `signoff` 1.6d cannot run on the
 specification's memory power (signoff/pending); the project's ``make ir_budget`` reads 1.39% on
-VDD and 1.32% on VSS. Hold at FF is met with little to spare (+2.7 ps).
+VDD and 1.32% on VSS. Hold at FF is met with little to spare (+2.7 ps), on a scan path between
+chain neighbours: the first round routes every signal net again after its hold repair, and that
+net's wire delay fell from 6.1 to 2.6 ps (+8.0 ps of hold before the ECO, +3.0 ps after the
+first round, traced in runs/full-5).
+
+Run full-5, one ``make signoff`` from a clean checkout, rebuilt the frozen database (equal to
+run full-4's) and took the same ECO on it: every stage's extraction, the change count, the
+sign-off's figures, the views' checks and the layout picture equal run eco-4's, and its ECO
+sign-off passes every check but power and ir (runs/full-5).
 
 Earlier runs: run eco-1 (one round, on run full-2's database) ended at -46.4 ps with two slew
 misses; run eco-2 (two rounds on run full-3's database) stopped in its second route; run eco-3

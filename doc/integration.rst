@@ -6,9 +6,10 @@ ASAP7 (core 102.6 x 153.9 um). Its signals are routed on M1 to M7 and its supply
 up to M9, where the supply pins are. The chip routes the ports at the four edges, connects
 VDD and VSS on M9, and may cross the block on M7 inside six reserved stripes. Everything here
 is taken from the Geretsried-CPR interface and specification documents and from the routed
-database of run eco-4, the kit-update ECO on the frozen database of run full-4. Positions
-follow the floorplan, which is fixed. The timing figures come from that run and will change with
-a new database.
+database of run eco-4, the kit-update ECO on the frozen database of run full-4. Run full-5, one
+``make signoff`` from a clean checkout, rebuilt the same ECO database: its sign-off, layout and
+view figures equal run eco-4's. Positions follow the floorplan, which is fixed. The timing
+figures come from those runs and will change with a new database.
 
 Outline and pins
 ----------------

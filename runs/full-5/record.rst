@@ -6,7 +6,10 @@ repository whose build folder was a new, empty folder, on eight threads (``NUM_C
 for the ECO (``ECO_THREADS``). The same call had first been started at commit 8779342 and
 stopped after four minutes, during synthesis, when the stage hashes were found to miss two
 inputs (below); it was started again at commit f42252e in the same folder, whose synthesis
-inputs and hash had not changed. The RTL is the frozen one (commit 328dd0b).
+inputs and hash had not changed. The RTL is the frozen one (commit 328dd0b). The call was
+stopped with the session during the ECO's third round and started again, with the same command
+in the same folder, at commit 9a784fc (The ECO part, below); it then ran to its end with exit
+status 0. The frozen sign-off ran in both calls, with the same result.
 
 Why the stage hashes changed
 ----------------------------
@@ -103,20 +106,119 @@ The ECO part
 ------------
 
 Inside the same call, the ECO (``make eco``, ten threads) started after the route fix, at 14:32,
-beside the frozen sign-off. Its rounds take about 75 minutes each and the whole ECO about four
-hours (run eco-4), so the ECO, its sign-off and the own checks of both databases end after this
-record was written. Its stamps let a later `make signoff` in the same folder resume from the
-last finished round. Until it ends, the ECO figures of the README are run eco-4's, which ran the
-same ECO scripts on a frozen database equal to this one.
+beside the frozen sign-off. The session that started it ended during the third round, so the
+call was started again with the same command in the same folder at 17:44 the next session, with
+the checkout moved to commit 9a784fc (records and pending rows only; no flow, ECO or
+configuration file changed since f42252e). Make found the stamps of the frozen stages and of the
+ECO's first two rounds valid and went on from the third round. Stamps written::
 
-Its start and first round read the same as run eco-4's (``6_eco_start_extract.log`` and
-``6_eco_1_extract.log``)::
+    first round 15:51, second round 17:19 (first session); third round 19:08, closing step 19:17
 
-    start:       setup_wns_slow 5.34   setup_tns_slow 0.00      hold_wns_slow 8.01   hold_wns_fast 6.89
-    first round: setup_wns_slow -49.31 setup_tns_slow -1130.18  hold_wns_slow 17.16  hold_wns_fast 2.96
-    second round: setup_wns_slow -5.65 setup_tns_slow -19.77    hold_wns_slow 16.48  hold_wns_fast 1.48
+The stages' extraction at SS (``6_eco_*.timing``), equal to run eco-4's at every stage::
 
-The first round's stamp was written at 15:55 and the second's at 17:19 (its route: 13,888
-markers after the first pass, 0 after the fifth, as in run eco-4). The run was stopped after
-that, in the third round, when the session ended; the stamps of both rounds stay in the build
-folder.
+    start:         setup_wns_slow 5.34   setup_tns_slow 0.00      hold_wns_slow 8.01   hold_wns_fast 6.89
+    first round:   setup_wns_slow -49.31 setup_tns_slow -1130.18  hold_wns_slow 17.16  hold_wns_fast 2.96
+    second round:  setup_wns_slow -5.65  setup_tns_slow -19.77    hold_wns_slow 16.48  hold_wns_fast 1.48
+    third round:   setup_wns_slow -2.41  setup_tns_slow -8.47     hold_wns_slow 16.39  hold_wns_fast 2.67
+    closing step:  setup_wns_slow 0.79   setup_tns_slow 0.00      hold_wns_slow 16.39  hold_wns_fast 2.67
+
+``make eco_count`` inside the closing step: ECO COUNT PASS, 12,921 banned instances replaced
+(1,136 replacement parts), 227 resized, 67 reconnected, 52 added, 0 moved, 346 changed or added
+beyond the replacements (0.63% of 54,726), 0 banned left, the ten macros and every pin
+unchanged. The report equals run eco-4's but for the two database paths in its first lines.
+
+ECO sign-off
+------------
+
+``signoff run signoff/cpr_eco.toml --record --out build/signoff/eco -j 8`` inside the call, at
+commit 9a784fc::
+
+    OPEN  power        0 of 1 items passed, 666 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+    OPEN  ir           0 of 1 items passed, 666 s
+    PASS  faults       3 of 3 items passed, 110 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=51691 die_area_um2=16462 core_area_um2=15790 cell_area_um2=6726.8
+    wire_length_um=2.352e+05 period_ns=0.94118 setup_slack_ns=0.00079 hold_slack_ns=0.002675
+    timed_endpoints=20770 exceptions=4 excepted_endpoints=32
+    SIGNOFF OPEN cpr-eco (not signed off): 28 passed; open: power, ir; not applicable: antenna, rebuilt, levels, record
+
+Every group but power and ir passes, faults among them (run eco-4's sign-off failed faults only
+on a pending row that was removed after it). The figures written left runs/signoff.csv
+unchanged: they equal run eco-4's. The power check stopped with the same message as in every
+sign-off since run eco-3; the tool rows stay.
+
+Own checks
+----------
+
+The call ended with ``make own_checks`` and ``make own_checks_eco``, and its exit status was 0.
+On the frozen database the figures equal the ones above (scan shift, reset on the RTL and the
+netlist, layout check, IR 1.38% and 1.30%). On the ECO database:
+
+- ``make scan_shift``: SCAN SHIFT PASS, 16 chains, 4,757 flip-flops, 426 clocks;
+- ``make reset_x_gates``: RESET X PASS (data outputs unknown in 47 cycles of the four-state run,
+  as on the frozen netlist; known and equal from three power-up states);
+- ``make check_layout``: SLVT share 27.0%, final utilization 0.574, 1,409 of 1,603 M7 tracks free
+  with all six stripes; clock slew at the worst tree pin 68.1 ps at SS, 53.7 ps at TT (0 pins
+  over 60 ps) and 48.3 ps at FF; register skew 74.6 ps at SS; port registers at most 26.7 ps from
+  the register mean at SS (limit 47.1 ps);
+- ``make ir_budget``: VDD 1.39% at FILLER_257_1141 and VSS 1.32% at FILLER_474_1588, memories at
+  1.5 mW (46.35 mW in all), limit 2.5%;
+- ``make eco_count``: ECO COUNT PASS (above).
+
+Views and picture
+-----------------
+
+``make views`` in the same folder at commit 9a784fc, after the closing step: GDS, LEF abstract,
+netlist, SPEF per corner, Liberty models at SS, TT and FF (one session a corner) and both modes'
+SDC, and ``views_check`` read them back with every item passing (latest clock insertion 305.2,
+226.8 and 187.8 ps at SS, TT and FF, as in run eco-4). The layout picture of the ECO database,
+drawn by ``flow/layout_image.tcl``, is byte for byte equal to runs/eco-4/cpr_eco.png.
+
+Release runs at commit 5effbf9
+------------------------------
+
+In the same folder, on both databases, side by side (commit 5effbf9 changes only the stage
+hashes; the records and pending rows are those of the release)::
+
+    signoff run signoff/cpr.toml --release --out build/signoff/release_cpr -j 6
+    ERROR power        0 of 1 items passed, 796 s
+    ERROR ir           0 of 1 items passed, 796 s
+    PASS  faults       10 of 10 items passed, 231 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL cpr (not signed off): 28 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff run signoff/cpr_eco.toml --release --out build/signoff/release_eco -j 6
+    ERROR power        0 of 1 items passed, 1036 s
+    ERROR ir           0 of 1 items passed, 1036 s
+    PASS  faults       3 of 3 items passed, 142 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL cpr-eco (not signed off): 29 passed; failed: power, ir; not applicable: antenna, rebuilt, levels
+
+In both, every other check passes and only the tool rows fail, since a release run admits no
+pending row.
+
+The ECO's thin hold, traced
+---------------------------
+
+The worst hold of the ECO database (+2.7 ps at FF, func mode) is the scan path from
+``g_stream[2].g_lane[3].u_lane.distance[12]`` to the ``SI`` pin of
+``u_ls_mapper.g_shadow[3].coefficient[10]``, chain neighbours whose capture clock arrives about
+40 ps after the launch clock (the shadow registers hang two levels deeper under their clock
+gate). A one-off OpenROAD script (not kept) timed that path at FF with the kit update's Liberty
+copies on run eco-4's start database and after its first round: +8.0 ps before the ECO, +3.0 ps
+after the first round. The launch and capture clocks moved by under 2 ps; the path lost its
+margin in its wire, whose delay fell from 6.1 ps to 2.6 ps (and the flip-flop's output load
+from 9.3 to 8.3 fF), because the first round routes every signal net again and this net came
+out shorter. The first round's hold repair runs before that route, on the frozen database's
+parasitics, so it did not see the change; the later rounds only guard hold (they take back a
+round that breaks it).
+
+Stage hashes at the new commit
+------------------------------
+
+Commit 5effbf9 made the stage hashes count paths inside the checkout from its root, so that the
+ECO, ECO synthesis and view stamps no longer depend on the checkout's path. The frozen flow's
+stamps and the views' stamps keep their names; the five ECO stamps of this folder were renamed
+to the new names, and at commit 5effbf9 ``make -n eco eco_synth route_fix`` in the folder has
+nothing to do.

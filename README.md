@@ -19,48 +19,50 @@ the frozen routed database.
 - Design review: [doc/design_review.rst](doc/design_review.rst)
 - Runs: [runs/](runs/)
 
-![Routed layout of the ECO database, run eco-4](runs/eco-4/cpr_eco.png)
+![Routed layout of the ECO database, run full-5 (the same picture as run eco-4)](runs/eco-4/cpr_eco.png)
 
 The frozen design's layout (runs full-4 and full-5, the same picture) is
 [runs/full-4/cpr_final.png](runs/full-4/cpr_final.png).
 
 ## Release 1.0
 
-Release 1.0 is the frozen design of run full-5 and the kit-update ECO of run eco-4, with the
-hand-off views of the ECO database. Neither configuration reaches SIGNOFF PASS. In both release
-runs every check passes except power and ir, which `signoff` 1.6d cannot run: it refuses the
-specification's negative added memory power, which brings each memory to its 1.5 mW budget.
-These two checks stand open as tool rows in [signoff/pending](signoff/pending), and the
-project's `make ir_budget` stands in for them (static drop 1.38% on VDD and 1.30% on VSS for
-the frozen design, 1.39% and 1.32% for the ECO, limit 2.5%). The release is made with those two
-rows open; no other check is open in either release run. The ECO part of run full-5's `make
-signoff` had not finished when this was written, so the ECO's figures are run eco-4's.
+Release 1.0 is the frozen design and the kit-update ECO of run full-5, one `make signoff` from
+a clean checkout that rebuilt both from the committed files, with the hand-off views of its ECO
+database. Neither configuration reaches SIGNOFF PASS. In both release runs every check passes
+except power and ir, which `signoff` 1.6d cannot run: it refuses the specification's negative
+added memory power, which brings each memory to its 1.5 mW budget. These two checks stand open
+as tool rows in [signoff/pending](signoff/pending), and the project's `make ir_budget` stands
+in for them (static drop 1.38% on VDD and 1.30% on VSS for the frozen design, 1.39% and 1.32%
+for the ECO, limit 2.5%). The release is made with those two rows open; no other check is open
+in either release run.
 
 | Release run | Configuration | Database | Commit | Result |
 |---|---|---|---|---|
-| frozen design | [signoff/cpr.toml](signoff/cpr.toml) | run full-5 (one `make signoff` from a clean checkout) | f42252e | SIGNOFF FAIL: 28 pass, only power and ir fail |
-| ECO | [signoff/cpr_eco.toml](signoff/cpr_eco.toml) | run eco-4 (`make eco` on run full-4's database, equal to run full-5's) | dbe7aa2 | SIGNOFF FAIL: 29 pass, only power and ir fail |
+| frozen design | [signoff/cpr.toml](signoff/cpr.toml) | run full-5 | 5effbf9 | SIGNOFF FAIL: 28 pass, only power and ir fail |
+| ECO | [signoff/cpr_eco.toml](signoff/cpr_eco.toml) | run full-5 | 5effbf9 | SIGNOFF FAIL: 29 pass, only power and ir fail |
+
+Earlier release runs on equal databases: frozen design at f42252e (28 pass, only
+power and ir fail), ECO of run eco-4 at dbe7aa2 (29 pass, only power and ir fail).
 
 ## Status
 
-- Frozen design, run full-5 ([runs/full-5](runs/full-5/record.rst)): one `make signoff` from a
-  clean checkout at commit f42252e into a new build folder (a first start at the commit before
-  was stopped in synthesis, whose inputs did not change). Its frozen sign-off is SIGNOFF
-  OPEN: 27 checks pass (setup +25.7 ps, hold +3.2 ps, routing, DRC, LVS, equivalence,
-  gate-level simulation, faults), and only power and ir are open, on the tool rows below. Every
-  own check passes. Its placed, routed and fixed databases equal run full-4's instance by
-  instance and wire by wire. Release run (commit f42252e): SIGNOFF FAIL, 28 checks pass, only
-  power and ir fail. The ECO part of that call was still running when these figures were
-  written.
-- Kit-update ECO, run eco-4 ([runs/eco-4](runs/eco-4/record.rst)), taken by `make eco` on run
-  full-4's database: SIGNOFF FAIL with 27 checks passing in its recorded sign-off (commit
-  6c73ed7), among them setup (+0.79 ps), hold (+2.7 ps), slew and capacitance at the raised
-  capacitance, routing, DRC, LVS, equivalence, gate-level simulation, clocks and the frozen
-  outline, pins and macros; power and ir open on the tool rows, and faults failing only on the
-  pending row of `eco_clock_weak`, whose fault now fails and whose clean run passes (the row
-  was removed, commit 748ab1c). No banned cell, and 0.63% of the instances changed beyond the
-  replacements. Every own check on the ECO database passes. Release run (commit dbe7aa2):
-  SIGNOFF FAIL, 29 checks pass and only power and ir fail.
+- Run full-5 ([runs/full-5](runs/full-5/record.rst)): one `make signoff
+  SIGNOFF_FLAGS=--record` from a clean checkout into a new build folder, started at commit
+  f42252e and, after a session stop in the ECO's third round, run to its end in the same folder
+  at commit 9a784fc (no flow, ECO or configuration file changed between them); exit status 0.
+  - Frozen design: SIGNOFF OPEN, 27 checks pass (setup +25.7 ps, hold +3.2 ps, routing, DRC,
+    LVS, equivalence, gate-level simulation, faults); only power and ir are open, on the tool
+    rows below. Every own check passes. Its placed, routed and fixed databases equal run
+    full-4's instance by instance and wire by wire.
+  - Kit-update ECO: SIGNOFF OPEN, 28 checks pass, among them setup (+0.79 ps), hold (+2.7 ps),
+    slew and capacitance at the raised capacitance, routing, DRC, LVS, equivalence, gate-level
+    simulation, clocks, faults and the frozen outline, pins and macros; only power and ir are
+    open. No banned cell, and 0.63% of the instances changed beyond the replacements. Every own
+    check on the ECO database passes. Every stage's figures, the change count, the sign-off's
+    figures, the views' checks and the layout picture equal run eco-4's
+    ([runs/eco-4](runs/eco-4/record.rst)), the same ECO taken by `make eco` on run full-4's
+    database.
+  - Release runs (commit 5effbf9): see the table above.
 
 Open, each with a row in signoff/pending:
 
@@ -68,14 +70,16 @@ Open, each with a row in signoff/pending:
   1.5 mW budget by a negative added power, which `signoff` 1.6d refuses, so its power and ir
   checks cannot run. This is listed as a fault of the command (tried again in runs eco-3, full-4,
   eco-4 and full-5), and the project's own `make ir_budget` stands in: 1.38% on VDD and 1.30% on VSS
-  against 2.5% (runs full-4 and full-5), 1.39% and 1.32% for the ECO (run eco-4).
+  against 2.5% (runs full-4 and full-5), 1.39% and 1.32% for the ECO (runs eco-4 and full-5).
 
-Closed in runs full-4, full-5 and eco-4: one `make signoff` from a clean checkout reaches the
-frozen design's sign-off with only the tool rows open (run full-5); the routing markers of the
+Closed in runs full-4, full-5 and eco-4: one `make signoff` from a clean checkout rebuilds and
+signs off both the frozen design and the ECO with only the tool rows open (run full-5); the routing markers of the
 frozen design (a route edit moves the access via off the end of an `A2O1A1Ixp33` C input,
 runs/full-4); the clock slew at TT of both databases (52.4 ps frozen, 53.7 ps after the ECO,
-against 60 ps) and both clock-slew faults. Hold is met with little to spare: +3.2 ps in the frozen design (shift mode at SS, a
-scan input port), +2.7 ps after the ECO (func mode at FF). The ECO's setup margin is +0.79 ps,
+against 60 ps) and both clock-slew faults. Hold is met with little to spare, on top of the
+8 ps of hold uncertainty: +3.2 ps in the frozen design (shift mode at SS, a scan input port),
++2.7 ps after the ECO (func mode at FF, a scan path between chain neighbours whose wire the
+ECO's full reroute shortened, runs/full-5). The ECO's setup margin is +0.79 ps,
 after a closing step of threshold-voltage swaps whose timing equals the sign-off's.
 
 RTL freeze: the RTL is frozen at commit 328dd0b. An RTL change needs a reason from a report, a
@@ -94,21 +98,18 @@ so its timing is the sign-off's. By the stages' extraction at SS, run eco-4 went
 (frozen database at the raised capacitance) to -49.3 ps (first round), -5.6 ps (second),
 -2.4 ps (third) and +0.8 ps (closing step), with no banned cell and 0.63% of the instances
 changed beyond the replacements. Run eco-4 ran all its stages in one `make eco` at commit
-6c73ed7 in run full-4's build folder; its sign-off, own checks and views followed there by
-`make signoff_eco`, `make own_checks_eco` and `make views`. No clean checkout has yet run the
-ECO part of `make signoff` to its end: in run full-5 its first two rounds gave run eco-4's
-figures exactly (-49.31 ps and -5.65 ps), and the run was stopped in the third round with the
-session.
+6c73ed7 in run full-4's build folder. Run full-5's `make signoff` from a clean checkout ran the
+same stages as the ECO part of its call and gave the same figures at every stage.
 
 ## Targets and results
 
-Frozen design: run full-5, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at
-commit f42252e (RTL 328dd0b), its frozen sign-off and `make own_checks` on its database; the
-database equals run full-4's. ECO: run eco-4 on run full-4's database, `make eco`, its recorded
-sign-off, own checks and views at commit 6c73ed7, its release run at commit dbe7aa2. Slack is at
+Both columns come from run full-5, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout (commits f42252e and 9a784fc, RTL 328dd0b): its recorded sign-offs of both
+configurations and its own checks of both databases. The frozen database equals run full-4's,
+and every ECO figure equals run eco-4's. Slack is at
 SS with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
 
-| Target | Frozen design (full-5) | ECO (eco-4) | Source |
+| Target | Frozen design (full-5) | ECO (full-5) | Source |
 |---|---|---|---|
 | 1.0625 GHz (941.176 ps), setup at SS, func and shift | +25.7 ps | +0.79 ps, TNS 0 | sign-off slack |
 | Hold at SS and FF | +3.2 ps | +2.7 ps (worst of SS and FF, func at FF; +14.2 ps at SS in the shift mode) | sign-off slack |
@@ -164,8 +165,9 @@ leaves the reserved M7 stripes free, a Liberty timing model at SS, TT and FF (on
 corner), the netlist, SPEF per corner with the kit update's rules, and a self-contained SDC for
 each mode. `make views_check` reads them back. Views that rest on the memory's typical-only
 model are marked as estimates. [doc/integration.rst](doc/integration.rst) describes them. They
-were built from run eco-4's database (commit 6c73ed7) and read back by `make views_check` (all
-items pass); that database is not signed off (power and ir open), so neither are the views.
+were built from run full-5's ECO database (commit 9a784fc) and read back by `make views_check`
+(all items pass, the same figures as run eco-4's views); that database is not signed off (power
+and ir open), so neither are the views.
 
 ## Tools
 

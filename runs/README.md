@@ -2,7 +2,7 @@
 
 One row per run that decided something. runs/signoff.csv holds the main figures of the last
 full sign-offs, written by `signoff run signoff/cpr.toml --record` (run full-4, route fix with the route edit; run full-5 wrote the same figures) and
-`signoff run signoff/cpr_eco.toml --record` (run eco-4).
+`signoff run signoff/cpr_eco.toml --record` (run eco-4; run full-5 wrote the same figures).
 Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the memories and
 28 ps of setup uncertainty, with ideal clocks before the tree. Routed runs give the sign-off's figures: setup at SS and the worst hold over SS and FF.
 
@@ -21,4 +21,4 @@ Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the me
 | eco-3 | 8540ed6 (first round), 022bb4b (second), 534536b (third), f7cf45e (closing step), 703fda7 (sign-off) | three-round ECO on run full-3 with full routes on the guides, useful skew at 41 registers, threshold-voltage closing step; count, recorded sign-off, release run, own checks, views | +0.4 (sign-off; -9.2, -4.0 after the second and third routes) | 0 | +10.0 (worst of SS and FF) | | 0 router markers, DRC and LVS pass | cells 6,724 um2, 55,102 logic cells | [eco-3/record.rst](eco-3/record.rst) |
 | full-4 | 328dd0b (RTL), 7996597 (tree stage onward), b37bc73 (route edit), 6c73ed7 (sign-off) | tree stage to GDS in run full-3's build folder with split gated branches, route fix with hold to 5 ps, route edit, recorded frozen sign-off (SIGNOFF OPEN, power and ir only), own checks | +25.7 | 0 | +3.2 (worst of SS and FF) | 0 at global route | 0 router markers after the route edit (2 before), 0 deck | cells 6,228 um2 (sign-off), 53,900 logic cells | [full-4/record.rst](full-4/record.rst) |
 | eco-4 | 6c73ed7 (`make eco`, sign-off, own checks, views), dbe7aa2 (release run) | three-round ECO on run full-4 in one `make eco`: replacements, repairs, useful skew at 29 registers, threshold-voltage closing step; count, recorded sign-off, own checks, views, release run | +0.79 (sign-off; -49.3, -5.6, -2.4 after the three routes) | 0 | +14.2 / +2.7 (sign-off, SS in the shift mode, FF in func) | | 0 router markers, DRC and LVS pass | cells 6,727 um2, 55,088 logic cells | [eco-4/record.rst](eco-4/record.rst) |
-| full-5 | f42252e | one `make signoff --record` from a clean checkout into a new build folder: synthesis to GDS, route edit, route fix, recorded frozen sign-off (SIGNOFF OPEN, power and ir only), own checks; the ECO part was still running when recorded | +25.7 | 0 | +3.2 (worst of SS and FF) | 0 at global route | 0 router markers, 0 deck | cells 6,228 um2 (sign-off), 53,900 logic cells; databases equal to run full-4's | [full-5/record.rst](full-5/record.rst) |
+| full-5 | f42252e (frozen part, ECO rounds one and two), 9a784fc (ECO round three to own checks), 5effbf9 (release runs) | one `make signoff --record` from a clean checkout into a new build folder, resumed once after a session stop: synthesis to GDS, route edit, route fix, recorded frozen sign-off, the three-round ECO and its closing step, recorded ECO sign-off, own checks of both databases (exit 0); views; release runs of both configurations | +25.7 frozen, +0.79 ECO | 0 | +3.2 frozen (worst of SS and FF); +14.2 / +2.7 ECO | 0 at global route | 0 router markers, 0 deck, in both | cells 6,228 um2 frozen (53,900 logic cells), 6,727 um2 ECO (55,088); databases and figures equal to runs full-4 and eco-4 | [full-5/record.rst](full-5/record.rst) |
