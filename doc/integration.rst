@@ -324,6 +324,14 @@ neighbouring register. The copies read with the netlist or the database of the s
 Latest clock insertion of the models (``clk`` to the register clock pins) in run eco-4 is
 305.2 ps at SS, 226.8 ps at TT and 187.8 ps at FF.
 
+Hold inside the block is met with little to spare, on top of the 8 ps of hold uncertainty: the
+worst hold slack of the ECO database is +2.7 ps at FF in the func mode, on a scan path between
+chain neighbours under different clock gates (``distance[12]`` of stream 2, lane 3, to the
+``SI`` pin of ``u_ls_mapper.g_shadow[3].coefficient[10]``, runs/full-5), and the frozen
+database's is +3.2 ps in the shift mode at SS, from the port ``scan_in[13]``. The models hold
+no internal path, so a chip-level check of these margins needs flat timing with the block's
+netlist and SPEF; the block's own sign-off has not been repeated inside a chip.
+
 What is estimated
 -----------------
 
