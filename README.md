@@ -105,8 +105,9 @@ same stages as the ECO part of its call and gave the same figures at every stage
 
 Both columns come from run full-5, one `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout (commits f42252e and 9a784fc, RTL 328dd0b): its recorded sign-offs of both
-configurations and its own checks of both databases. The frozen database equals run full-4's,
-and every ECO figure equals run eco-4's. Slack is at
+configurations and its own checks of both databases. The release runs at commit 5effbf9 on the
+same databases gave the same figures (all 79 and 84 of them, but the simulator's run time). The
+frozen database equals run full-4's, and every ECO figure equals run eco-4's. Slack is at
 SS with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
 
 | Target | Frozen design (full-5) | ECO (full-5) | Source |
