@@ -3,17 +3,14 @@ kit = "asap7"
 cells = 96000                      # ceiling: twice the planned 48,000
 
 [limits]
+# The sign-off counts each memory at the stand-in Liberty's power at the workload (about 5.85 mW),
+# above the 1.5 mW budget; [power] macro_mw can only add to it.
 ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-# The sign-off adds this to the memory's Liberty power. The stand-in Liberty gives 5.85 mW per
-# instance at the workload (1.345 pJ on each edge of both clock pins, and the data pins), so each
-# memory counts its 1.5 mW budget.
-macro_mw.fakeregfile_64x64 = -4.35
 
 # CORNERS
 [[corner]]
