@@ -178,9 +178,12 @@ they cover 34.56 um, 0.337 of the core width.
      - 92.208 to 97.968
 
 The floorplan places the stripes as M7 obstructions of the block, so no signal wire or supply
-strap of the block enters them. The block's M7 straps run in pairs in the middle of each gap
-between stripes. Every track inside the stripes is free, with the spacing to the block's own M7
-shapes counted (layout check of run eco-4, 1,409 of 1,603 M7 tracks free over the block).
+strap of the block enters them. The block's M7 straps run in pairs outside the stripes: two
+pairs in each of the five gaps between stripes and in the partial gaps at the west and east
+edges of the core, each pair centred in its half of the gap (from commit 283781d; before it, one
+pair in the middle of each gap between stripes). Every track inside the stripes is free, with the
+spacing to the block's own M7 shapes counted (layout check of run eco-4, on the earlier grid:
+1,409 of 1,603 M7 tracks free over the block).
 
 In the abstract, M7 is obstructed everywhere except the stripes. The M7 obstructions end
 0.016 um outside each stripe and carry a design rule width of 0.032 um, so that a chip wire of

@@ -8,6 +8,11 @@ cannot judge that figure, because the sign-off takes the memory power from the s
 Liberty (5.85 mW at the workload) and accepts only a positive ``macro_mw`` on top of it.
 ``make ir_budget`` measures the drop with the memories at their budget instead.
 
+Correction (record of run grid-1): the negative added memory power was a misstated
+limit of the specification, and the command's refusal of it matches its documentation. The
+entry is gone; the sign-off now judges the drop with the memories at their Liberty power, and
+``make ir_budget`` stays as the own check of the specification's case, 1.5 mW per memory.
+
 How the check runs
 ------------------
 

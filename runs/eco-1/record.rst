@@ -1,6 +1,11 @@
 Kit-update ECO on the frozen database (run eco-1)
 =================================================
 
+.. note:: Correction (record of run grid-1): the power and ir rows that this record
+   calls tool rows came from a misstated limit of the specification, a negative added memory
+   power, which the sign-off rejects as its documentation of the power check states. The
+   command's refusal was correct. The record is otherwise left as it was written.
+
 The kit update applied to the frozen database of run full-2 (``make kit``, then ``make eco``;
 first attempt at commit 2a998c4 on eight threads, second at commit d6db124 on fourteen):
 twelve banned cells in every flavour, and wire capacitance 12% higher on M1 to M3 and 8% higher

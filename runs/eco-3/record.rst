@@ -1,6 +1,11 @@
 Three-round kit-update ECO on run full-3 (run eco-3)
 ===================================================
 
+.. note:: Correction (record of run grid-1): the power and ir rows that this record
+   calls tool rows came from a misstated limit of the specification, a negative added memory
+   power, which the sign-off rejects as its documentation of the power check states. The
+   command's refusal was correct. The record is otherwise left as it was written.
+
 The kit update on the frozen database of run full-3, in the build folder of that run (a clean
 clone). The first round is run eco-2's (commit 8540ed6, stamp ``eco_1-d01378c85dd8b77f``,
 unchanged since). The second round was run again at commit 022bb4b, the third round at commit

@@ -1,6 +1,11 @@
 Kit-update ECO on run full-4 (run eco-4)
 ========================================
 
+.. note:: Correction (record of run grid-1): the power and ir rows that this record
+   calls tool rows came from a misstated limit of the specification, a negative added memory
+   power, which the sign-off rejects as its documentation of the power check states. The
+   command's refusal was correct. The record is otherwise left as it was written.
+
 The kit update on the frozen database of run full-4 (``fixed/6_final.odb`` after the route fix
 with the route edit), by ``make eco`` at commit 6c73ed7 in run full-4's build folder (a clean
 clone), ten threads. All rounds and the closing step ran in one call, from the stamps of that

@@ -1,6 +1,11 @@
 Closure run to GDS (run full-2)
 ===============================
 
+.. note:: Correction (record of run grid-1): the power and ir rows that this record
+   calls tool rows came from a misstated limit of the specification, a negative added memory
+   power, which the sign-off rejects as its documentation of the power check states. The
+   command's refusal was correct. The record is otherwise left as it was written.
+
 The second run of the whole flow on the frozen RTL (commit 328dd0b), from the floorplan to GDS,
 the route fix and the full sign-off, with eight threads. It carries the fixes that run full-1
 pointed to: a power grid that reaches every edge, clock trunks split by the tree builder, repair

@@ -1,6 +1,11 @@
 Closure run from a clean checkout (run full-3)
 ===============================================
 
+.. note:: Correction (record of run grid-1): the power and ir rows that this record
+   calls tool rows came from a misstated limit of the specification, a negative added memory
+   power, which the sign-off rejects as its documentation of the power check states. The
+   command's refusal was correct. The record is otherwise left as it was written.
+
 The first `make signoff` in a build folder that started empty: a clean clone of commit bb4d56d,
 built with eight threads from synthesis on (`make route_fix kit eco_synth`), then `make signoff`
 at commit 8540ed6 (ECO_THREADS=10, SIGNOFF_JOBS=5), which redid the route fix, because its

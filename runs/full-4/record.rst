@@ -1,6 +1,11 @@
 Closure run with split gated branches and the route edit (run full-4)
 ======================================================================
 
+.. note:: Correction (record of run grid-1): the power and ir rows that this record
+   calls tool rows came from a misstated limit of the specification, a negative added memory
+   power, which the sign-off rejects as its documentation of the power check states. The
+   command's refusal was correct. The record is otherwise left as it was written.
+
 Run full-4 rebuilt the frozen design in the build folder of run full-3 (a clean clone) with
 `make signoff` at commit 7996597 and eight threads. Synthesis, floorplan and placement were
 unchanged and kept, so the run started at the clock tree stage. It went through the route fix

@@ -1,6 +1,11 @@
 One `make signoff` from a clean checkout (run full-5)
 ====================================================
 
+.. note:: Correction (record of run grid-1): the power and ir rows that this record
+   calls tool rows came from a misstated limit of the specification, a negative added memory
+   power, which the sign-off rejects as its documentation of the power check states. The
+   command's refusal was correct. The record is otherwise left as it was written.
+
 Run full-5 is `make signoff SIGNOFF_FLAGS=--record` at commit f42252e, in a new clone of the
 repository whose build folder was a new, empty folder, on eight threads (``NUM_CORES``) and ten
 for the ECO (``ECO_THREADS``). The same call had first been started at commit 8779342 and

@@ -124,6 +124,14 @@ stripes; the signal nets of run full-5 used 577 um of M7. M8 carries supply only
 which are the block's supply pins, keep their place and width. The vias through M7 (M6 to M7
 and M7 to M8) stand only on the M7 straps, so none falls in a reserved stripe.
 
+Seen failing
+------------
+
+``make grid_trial GRID_TRIAL_ODB=/nonexistent.odb`` (commit aed43b4's working tree) stops with
+``GRID TRIAL FAIL: no readable database /nonexistent.odb`` and exit status 2. The verdict on the
+drop is ``make ir_budget``'s, whose failing runs are in the record of the static drop at the
+memory budget; the unchanged grid above is one more (``IR BUDGET FAIL: VDD 2.73% over 2.5%``).
+
 What these figures are not
 --------------------------
 
