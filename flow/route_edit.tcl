@@ -145,74 +145,258 @@ foreach inst [$block getInsts] {
       if {!$across || !$touching || !$beyond} {
         continue
       }
-      # The next M2 track towards the middle of the pin.
+      # The M2 tracks towards the middle of the pin on which the enclosure lies inside it, nearest
+      # first.
       if {$y + $enc_yl < $pyl} {
         set candidates [lmap track $m2_tracks {expr {$track > $y ? $track : [continue]}}]
-        set new_y [lindex $candidates 0]
       } else {
-        set candidates [lmap track $m2_tracks {expr {$track < $y ? $track : [continue]}}]
-        set new_y [lindex $candidates end]
+        set candidates [lreverse [lmap track $m2_tracks {expr {$track < $y ? $track : [continue]}}]]
       }
-      if {$new_y eq "" || $new_y + $enc_yl < $pyl || $new_y + $enc_yh > $pyh} {
-        set new_y "no M2 track holds the enclosure inside the pin"
+      set new_ys [lmap track $candidates {expr {$track + $enc_yl >= $pyl && $track + $enc_yh <= $pyh ? $track : [continue]}}]
+      if {![llength $new_ys]} {
+        set new_ys "no M2 track holds the enclosure inside the pin"
       }
-      lappend found [list $net_name [$inst getName] $x $y $new_y]
+      lappend found [list $net_name [$inst getName] $x $y $new_ys]
     }
   }
 }
 puts "Route edit: [llength $found] access vias reach beyond the $pin_name input of $cells cells"
 
+# Other nets' shapes on one M2 track within m2_room of an x range, or on M3 at one x over a y
+# range, read from the DEF's wires, via landings and patches.
+set m2_room 72
+proc statement_span {net_name} {
+  global text statements
+  foreach name [list $net_name [string map {[ \\[ ] \\]} [string map {\\ {}} $net_name]]] {
+    if {[dict exists $statements $name]} {
+      set start [dict get $statements $name]
+      return [list $start [string first ";" $text $start]]
+    }
+  }
+  error "route edit: net $net_name is not in the DEF"
+}
+
+proc m2_taken {net_name track x_lo x_hi} {
+  global text nets_start nets_end m2_room
+  lassign [statement_span $net_name] own_start own_end
+  set lo [expr {$x_lo - $m2_room}]
+  set hi [expr {$x_hi + $m2_room}]
+  set section [string range $text $nets_start $nets_end]
+  set spans {}
+  foreach {match x1 x2} [regexp -all -indices -inline "M2 \\( (-?\\d+) ${track}(?: -?\\d+)? \\) \\( (-?\\d+) \\*" $section] {
+    lappend spans [lindex $match 0] [string range $section {*}$x1] [string range $section {*}$x2]
+  }
+  foreach {match px} [regexp -all -indices -inline "M\[12\] \\( (-?\\d+) $track \\) VIA\[12\]\[23\]" $section] {
+    set px [string range $section {*}$px]
+    lappend spans [lindex $match 0] [expr {$px - 20}] [expr {$px + 20}]
+  }
+  foreach {match px rx1 rx2} [regexp -all -indices -inline "M2 \\( (-?\\d+) $track \\) RECT \\( (-?\\d+) -?\\d+ (-?\\d+) -?\\d+ \\)" $section] {
+    set px [string range $section {*}$px]
+    lappend spans [lindex $match 0] [expr {$px + [string range $section {*}$rx1]}] [expr {$px + [string range $section {*}$rx2]}]
+  }
+  foreach {at a b} $spans {
+    set at [expr {$at + $nets_start}]
+    if {$at >= $own_start && $at <= $own_end} {
+      continue
+    }
+    if {min($a, $b) <= $hi && max($a, $b) >= $lo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc m3_taken {net_name column y_lo y_hi} {
+  global text nets_start nets_end m2_room
+  lassign [statement_span $net_name] own_start own_end
+  set lo [expr {$y_lo - $m2_room}]
+  set hi [expr {$y_hi + $m2_room}]
+  set section [string range $text $nets_start $nets_end]
+  set spans {}
+  foreach {match y1 y2} [regexp -all -indices -inline "M3 \\( $column (-?\\d+)(?: -?\\d+)? \\) \\( \\* (-?\\d+)" $section] {
+    lappend spans [lindex $match 0] [string range $section {*}$y1] [string range $section {*}$y2]
+  }
+  foreach {match py} [regexp -all -indices -inline "M\[23\] \\( $column (-?\\d+) \\) VIA\[23\]\[34\]" $section] {
+    set py [string range $section {*}$py]
+    lappend spans [lindex $match 0] [expr {$py - 20}] [expr {$py + 20}]
+  }
+  foreach {at a b} $spans {
+    set at [expr {$at + $nets_start}]
+    if {$at >= $own_start && $at <= $own_end} {
+      continue
+    }
+    if {min($a, $b) <= $hi && max($a, $b) >= $lo} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # EDIT
-# One net's vias are moved in one pass over its routing.
+# The router reaches the via in one of two ways, and the edit follows it:
+# - over an M3 wire that runs across both the old and the new point: the VIA12 and the VIA23 above
+#   it move along that wire;
+# - over an M2 wire that ends on the via: the wire moves with the via to the nearest free track
+#   inside the pin, and the VIA23 at its other end moves along the M3 wire there, whose end at the
+#   old track moves to the new one. Nothing else of the net may touch that end. Where no track is
+#   free, the wire stays and the moved via is joined to its end by a VIA23, a short M3 wire on
+#   the pin's column and a second VIA23. (On run full-6's route both tracks inside the pin held
+#   another net's M2 near the wire; a jog on M2 breaks the kit's rectangle-only rule on M2, and
+#   dropping the patches alone leaves a corner spacing error.)
+# M1 patches at the old point are dropped, M2 patches move with their via. One net's vias are
+# moved in one pass over its routing. The result is a list: ok and the lines for the log, or fail
+# and the reason.
 proc edit_net {net_name moves} {
   global block
   set net [$block findNet $net_name]
   set elements [net_elements $net_name]
-  foreach move $moves {
-    lassign $move x y new_y
-    set covered 0
-    foreach element $elements {
-      if {[regexp "^M3 \\( $x (-?\\d+) \\) \\( $x (-?\\d+) \\)" $element -> y1 y2]
-          && min($y1, $y2) <= min($y, $new_y) && max($y1, $y2) >= max($y, $new_y)} {
-        set covered 1
-      }
-    }
-    if {!$covered} {
-      return [list fail "no M3 wire of the net at x $x over y $y to $new_y"]
-    }
-  }
-  set kept {}
+  # new text of an element by its index, or "" to drop it
+  set changes [dict create]
   set report {}
   foreach move $moves {
-    lassign $move x y new_y
-    set moved($x,$y) {}
-    set dropped($x,$y) 0
-  }
-  foreach element $elements {
-    set keep 1
-    foreach move $moves {
-      lassign $move x y new_y
-      if {[regexp "^M1 \\( $x $y \\) RECT" $element]} {
-        incr dropped($x,$y)
-        set keep 0
-        break
+    lassign $move x y new_ys
+    set new_y [lindex $new_ys 0]
+    set at [list]
+    for {set i 0} {$i < [llength $elements]} {incr i} {
+      if {[string first "( $x $y )" [lindex $elements $i]] >= 0} {
+        lappend at $i
       }
-      if {[regexp "^(M1 \\( $x $y \\) VIA12|M2 \\( $x $y \\) VIA23|M2 \\( $x $y \\) RECT .*)\$" $element]} {
-        set element [string map [list "( $x $y )" "( $x $new_y )"] $element]
-        lappend moved($x,$y) [expr {[string match *RECT* $element] ? "M2 patch" : [lindex $element end]}]
+    }
+    set vias12 [lmap i $at {expr {[regexp "^M1 \\( $x $y \\) VIA12\$" [lindex $elements $i]] ? $i : [continue]}}]
+    set vias23 [lmap i $at {expr {[regexp "^M2 \\( $x $y \\) VIA23\$" [lindex $elements $i]] ? $i : [continue]}}]
+    if {[llength $vias12] != 1} {
+      return [list fail "[llength $vias12] VIA12 at $x $y"]
+    }
+    set moved {VIA12}
+    dict set changes [lindex $vias12 0] [string map [list "( $x $y )" "( $x $new_y )"] [lindex $elements [lindex $vias12 0]]]
+    set dropped 0
+    foreach i $at {
+      set element [lindex $elements $i]
+      if {[regexp "^M1 \\( $x $y \\) RECT" $element]} {
+        dict set changes $i ""
+        incr dropped
+      } elseif {[regexp "^M2 \\( $x $y \\) RECT" $element]} {
+        dict set changes $i [string map [list "( $x $y )" "( $x $new_y )"] $element]
+        lappend moved "M2 patch"
+      }
+    }
+
+    # Over an M3 wire
+    set m3_over {}
+    for {set i 0} {$i < [llength $elements]} {incr i} {
+      if {[regexp "^M3 \\( $x (-?\\d+) \\) \\( $x (-?\\d+) \\)\$" [lindex $elements $i] -> y1 y2]
+          && min($y1, $y2) <= min($y, $new_y) && max($y1, $y2) >= max($y, $new_y)} {
+        lappend m3_over $i
+      }
+    }
+    if {[llength $vias23] == 1 && [llength $m3_over]} {
+      dict set changes [lindex $vias23 0] "M2 ( $x $new_y ) VIA23"
+      lappend moved VIA23
+      lappend report "$x $y moved to $x $new_y along its M3 wire ([join $moved {, }]), $dropped M1 patches dropped"
+      continue
+    }
+    if {[llength $vias23]} {
+      return [list fail "a VIA23 at $x $y without an M3 wire over y $y to $new_y"]
+    }
+
+    # Over an M2 wire that ends on the via: the wire moves with the via to the nearest track
+    # inside the pin where no other net's M2 stands within m2_room of it, and the VIA23 at its far
+    # end moves along the M3 wire there, which grows or shrinks to the new track and must find no
+    # other net's M3 on its way. Nothing else of the net may touch the far end.
+    set m2_wires {}
+    foreach i $at {
+      if {[regexp "^M2 \\( (-?\\d+) $y \\) \\( (-?\\d+) $y \\)\$" [lindex $elements $i] -> x1 x2]
+          && ($x1 == $x || $x2 == $x) && $x1 != $x2} {
+        lappend m2_wires [list $i [expr {$x1 == $x ? $x2 : $x1}]]
+      }
+    }
+    if {[llength $m2_wires] != 1} {
+      return [list fail "no single M3 or M2 wire reaches the via at $x $y"]
+    }
+    lassign [lindex $m2_wires 0] wire_index far_x
+    set far {}
+    for {set i 0} {$i < [llength $elements]} {incr i} {
+      if {$i != $wire_index && [string first "( $far_x $y )" [lindex $elements $i]] >= 0} {
+        lappend far $i
+      }
+    }
+    set far_via {}
+    set far_m3 {}
+    foreach i $far {
+      set element [lindex $elements $i]
+      if {[regexp "^M2 \\( $far_x $y \\) VIA23\$" $element]} {
+        lappend far_via $i
+      } elseif {[regexp "^M3 \\( $far_x (-?\\d+) \\) \\( $far_x (-?\\d+) \\)\$" $element -> y1 y2] && ($y1 == $y || $y2 == $y)} {
+        lappend far_m3 $i
+      } else {
+        return [list fail "the M2 wire's far end $far_x $y also holds '$element'"]
+      }
+    }
+    if {[llength $far_via] != 1 || [llength $far_m3] != 1} {
+      return [list fail "the M2 wire's far end $far_x $y has no single VIA23 and M3 wire"]
+    }
+    regexp {^M3 \( \S+ (-?\d+) \) \( \S+ (-?\d+) \)$} [lindex $elements [lindex $far_m3 0]] -> y1 y2
+    set other [expr {$y1 == $y ? $y2 : $y1}]
+    set new_y ""
+    set refused {}
+    foreach track $new_ys {
+      if {$track == $other} {
+        lappend refused "$track (the M3 wire would vanish)"
+      } elseif {[m2_taken $net_name $track [expr {min($x, $far_x)}] [expr {max($x, $far_x)}]]} {
+        lappend refused "$track (M2 of another net)"
+      } elseif {[m3_taken $net_name $far_x [expr {min($y, $track)}] [expr {max($y, $track)}]]} {
+        lappend refused "$track (M3 of another net)"
+      } else {
+        set new_y $track
         break
       }
     }
-    if {$keep} {
+    if {$new_y eq ""} {
+      # No track takes the wire: the wire stays, and the via's own VIA23, an M3 wire on the
+      # pin's column and a second VIA23 join it to the wire's end on the old track.
+      foreach track $new_ys {
+        if {![m2_taken $net_name $track $x $x] && ![m3_taken $net_name $x [expr {min($y, $track)}] [expr {max($y, $track)}]]} {
+          set new_y $track
+          break
+        }
+      }
+      if {$new_y eq ""} {
+        return [list fail "no free track for the M2 wire or an M3 bridge: [join $refused {, }]"]
+      }
+      dict set changes [lindex $vias12 0] "M1 ( $x $new_y ) VIA12"
+      # The landing of the two vias alone is below the minimum M2 area, so it gets a patch of the
+      # size that the router gives such stacks in this design, on its east side (on run full-6's
+      # route the west side stood at a corner of another net's M2). A marker either way stops the
+      # stage below.
+      dict set changes bridge [list "M2 ( $x $new_y ) VIA23" "M2 ( $x $new_y ) RECT ( 0 -9 23 9 )" \
+        "M3 ( $x [expr {min($y, $new_y)}] ) ( $x [expr {max($y, $new_y)}] )" "M2 ( $x $y ) VIA23"]
+      lappend moved "VIA23, M3 and VIA23 up to the M2 wire at $y"
+      lappend report "$x $y moved to $x $new_y below its M2 wire ([join $moved {, }]), past [join $refused {, }], $dropped M1 patches dropped"
+      continue
+    }
+    dict set changes [lindex $vias12 0] "M1 ( $x $new_y ) VIA12"
+    dict set changes $wire_index "M2 ( [expr {min($x, $far_x)}] $new_y ) ( [expr {max($x, $far_x)}] $new_y )"
+    dict set changes [lindex $far_via 0] "M2 ( $far_x $new_y ) VIA23"
+    dict set changes [lindex $far_m3 0] "M3 ( $far_x [expr {min($other, $new_y)}] ) ( $far_x [expr {max($other, $new_y)}] )"
+    foreach i $at {
+      if {[regexp "^M2 \\( $x $y \\) RECT" [lindex $elements $i]]} {
+        dict set changes $i [string map [list "( $x $y )" "( $x $new_y )"] [lindex $elements $i]]
+      }
+    }
+    lappend moved "M2 wire to $far_x" "VIA23 at $far_x" "M3 end at $far_x"
+    set skipped [expr {[llength $refused] ? ", past [join $refused {, }]" : ""}]
+    lappend report "$x $y moved to $x $new_y with its M2 wire ([join $moved {, }])$skipped, $dropped M1 patches dropped"
+  }
+
+  set kept {}
+  for {set i 0} {$i < [llength $elements]} {incr i} {
+    set element [expr {[dict exists $changes $i] ? [dict get $changes $i] : [lindex $elements $i]}]
+    if {$element ne ""} {
       lappend kept $element
     }
   }
-  foreach move $moves {
-    lassign $move x y new_y
-    if {[llength [lsearch -all -exact $moved($x,$y) VIA12]] != 1 || [llength [lsearch -all -exact $moved($x,$y) VIA23]] != 1} {
-      return [list fail "no single VIA12 and VIA23 at $x $y (found: [join $moved($x,$y) {, }])"]
-    }
-    lappend report "$x $y moved to $x $new_y ([join $moved($x,$y) {, }]), $dropped($x,$y) M1 patches dropped"
+  if {[dict exists $changes bridge]} {
+    lappend kept {*}[dict get $changes bridge]
   }
 
   set net_def $::env(RESULTS_DIR)/6_route_edit_net.def
@@ -235,11 +419,11 @@ proc edit_net {net_name moves} {
 
 set by_net [dict create]
 foreach entry $found {
-  lassign $entry net_name inst x y new_y
-  if {[string is integer -strict $new_y]} {
-    dict lappend by_net $net_name [list $x $y $new_y]
+  lassign $entry net_name inst x y new_ys
+  if {[string is integer -strict [lindex $new_ys 0]]} {
+    dict lappend by_net $net_name [list $x $y $new_ys]
   } else {
-    puts "Route edit: $net_name at $x $y on $inst stays: $new_y"
+    puts "Route edit: $net_name at $x $y on $inst stays: $new_ys"
   }
 }
 dict for {net_name moves} $by_net {
