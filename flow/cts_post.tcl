@@ -69,7 +69,10 @@ foreach inst [$block getInsts] {
 # A tree net that drives more than split_fanout buffers and nothing else is split here: its leaf
 # buffers are halved along the longer side of their spread until each group holds at most
 # split_group, and each group gets a buffer of its own at its centre. This adds one level below
-# those roots only; timing repair below sees it.
+# those roots only; timing repair below sees it. The tree builder's dummy loads (clkload*) on such
+# a net go into the groups with the leaf buffers: in run full-6 one load kept the root of a status
+# clock branch from being split, and two of its 11 leaf buffers, 33 and 39 um away, read 66.9 ps
+# of slew at the typical corner.
 set split_fanout 8
 set split_group 4
 proc split_groups {items limit} {
@@ -97,7 +100,8 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    } elseif {([string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]])
+              || [string match clkload* [$inst getName]]} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm [expr {int($x)}] [expr {int($y)}]]
     } else {

@@ -46,11 +46,15 @@ command = "make scan_shift"
 says = "SCAN SHIFT FAIL"
 needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
 
+# The flip-flop whose scan enable is tied low captures its functional input. Whether that is
+# unknown or a known wrong value follows the netlist (run full-5: "scan_out is x at clock"; run
+# full-6: "chain 3: scan_out does not return the pattern"), so the expected message is the
+# failure line alone.
 [[fault]]
 name = "scan_enable_tied_low"
 build = "python3 tests/faults/damage_scan.py tie_scan_enable build/flow/results/asap7/cpr/fixed/6_final.v"
 command = "make scan_shift"
-says = "scan_out is x at clock"
+says = "SCAN SHIFT FAIL"
 needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
 
 [[fault]]
