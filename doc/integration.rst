@@ -147,9 +147,19 @@ y = 1.611 to 155.529 um. The chip must connect to every strap of both nets.
      - 7
      - 3.78 + 16.2 k, k = 0 to 6
 
-Both rails reach both edges. With the memories at their 1.5 mW budget, the block's own static
-drop was 1.39% on VDD and 1.32% on VSS in run eco-4 (the project's own check, since the
-sign-off cannot take the memories' budget). The chip's drop comes on top of it.
+Both rails reach both edges. The M9 straps, and so the supply pins, are the same on both grids
+below. The chip's drop comes on top of the block's.
+
+- Grid of release 1.0 (the hand-off views of run full-5): with the memories at their 1.5 mW
+  budget, the block's own static drop was 1.39% on VDD and 1.32% on VSS after the ECO (runs eco-4
+  and full-5, the project's own check). With the memories at the stand-in Liberty's power
+  (5.85 mW each), the sign-off's drop on that ECO database is 2.75% on VDD, over the 2.5% limit,
+  and 2.14% on VSS (record of run grid-1).
+- Grid from commit 283781d (M7 pairs in every gap, two in each wide gap; M8 pairs at 8.1 um):
+  on the first frozen database of run full-6, which is not released, the sign-off's drop at the
+  Liberty power was 1.42% on VDD and 1.28% on VSS, and the own check at the budget 1.31% and
+  1.21%. No ECO database on this grid is signed off yet. All these figures rest on the memory's
+  stand-in model and are estimates.
 
 M7 reservation
 --------------

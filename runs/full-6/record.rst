@@ -1,0 +1,118 @@
+.. note:: This run is not finished. Its last call was started at commit fa8679a and was still
+   rerunning the flow from the tree stage when the session ended.
+
+Run full-6: the new grid from a clean checkout
+==============================================
+
+Run full-6 rebuilds the block on the grid of run grid-1 (M7 pairs in every free gap, two in each
+wide gap, the core's edge gaps included; M8 pairs at 8.1 um) from a new clone of the repository
+whose build folder was a new, empty folder, on eight threads (``NUM_CORES``). The RTL is the
+frozen one (commit 328dd0b). The limits are the corrected ones, without ``[power] macro_mw``.
+
+First calls: synthesis to the route edit
+----------------------------------------
+
+``make -j2 final eco_synth kit`` at commit 283781d ran synthesis, floorplan, placement, the tree,
+global and detailed routing and the finish stage, and wrote the kit update. Its ``eco_synth``
+waits for the route fix, whose route edit was then still the hand list of run full-5: it failed
+as designed, since the route had changed (``route edit: _38698_ has no M3 wire at x 35829 over y
+10341 to 10377``).
+
+Stage figures by the flow's own timing (SS, setup / hold at FF), against run full-5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run full-6
+     - Run full-5
+   * - placement repair
+     - -8.7 ps, TNS -126.2 ps / +0.8 ps
+     - -9.2 ps, TNS -83.3 ps / +1.2 ps
+   * - tree and its repair
+     - 0.0 ps / +10.0 ps
+     - 0.0 ps / +10.0 ps
+   * - global route and its repair
+     - -16.1 ps, TNS -134.1 ps / +10.0 ps; no overflow; M7 use 0.98%
+     - -5.2 ps, TNS -45.6 ps / +10.0 ps; no overflow; M7 use 0.58%
+   * - detailed route
+     - 0 violations after the stubborn-tiles iteration (14,938 after the first)
+     - 0 violations (15,182 after the first)
+   * - route fix (VT swaps)
+     - +13.2 ps / +5.1 ps
+     - +25.7 ps / +5.5 ps
+
+The grid takes 28 M7 straps instead of 11; global routing shows 157,258 M7 resources against
+185,720 and no overflow on any layer.
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit bc742ad (route edit by query, commit ea4dd54)
+then stopped in the route edit: it found one via (``_36016_ stays: no M3 wire of the net at x
+42201 over y 92259 to 92223``), its check found 2 markers, and the stage failed as designed.
+
+The route edit by query found one access via at the end of an
+``A2O1A1Ixp33`` C input, at the top end of a mirrored cell: ``_36016_`` at (42201, 92259), reached
+over an M2 wire. Three forms of the edit were tried on this database in a separate flow variant,
+each judged by the script's own router check around the via:
+
+- the M2 wire moved with the via to the next track: a short to another net's M2 on that track;
+- an M2 jog from the moved via to the wire: five rectangle-only markers on M2;
+- the patches dropped with the via in place (one-off trial): a corner spacing marker on M1
+  against the Y output.
+
+The committed form (commit 9993c6f) skips tracks where another net's M2 stands within 72 nm
+(both tracks inside the pin, here) and joins the moved via at (42201, 92187) to the wire over a
+VIA23, an M3 wire and a second VIA23, with an M2 patch of the router's size on the landing
+(east side; the west side gave a corner spacing marker with ``_36012_``). The router's check
+then finds 0 markers. On run full-5's database the same script writes that run's edit (a DEF
+equal to run full-5's edited database). With the VIA23 above run full-5's via removed, the via
+stays (``no single M3 or M2 wire reaches the via``), the check finds 2 markers and the stage
+fails.
+
+Route fix and frozen sign-off (commit 9993c6f)
+----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 9993c6f in the same folder ran the route edit
+and the route fix and the frozen design's sign-off, beside the ECO part, whose synthesis had not
+finished when the call was stopped after the sign-off's result was read.
+
+Frozen sign-off: SIGNOFF FAIL, 27 checks pass; only faults fails. Figures (signoff 1.6d):
+
+- setup +13.2 ps (func, SS: ``g_stream[0].u_window_sum.old_distance[17]`` to ``sums[43]``);
+  hold +5.1 ps (FF, ``coefficient_pipe[0][150]`` to ``u_ls_mapper.g_shadow[11].coefficient[6]``),
+  +15.8 ps in the shift mode at SS (``scan_in[14]``);
+- power 86.84 mW at TT on the workload, 58.55 mW of it in the memories: pass;
+- ir: VDD 1.4159% (9.91 mV at ``clkbuf_memory_4``, 62.86, 71.01), VSS 1.2786% (8.95 mV at
+  ``clkbuf_3_0__f_g_stream[2].u_derotate.product_clk``, 87.16, 51.84): pass, with the memories at
+  their Liberty power;
+- routing 0 markers, DRC and LVS pass; clock slew at TT 43.1 ps at register clock pins;
+- faults, 8 of 10: ``layout_clock_weak`` could not be judged, since the clean design already fails
+  ``make check_layout``'s typical clock slew (66.9 ps at ``clkbuf_leaf_0_status_clk/A``, 2 tree
+  pins over 60 ps); ``scan_enable_tied_low`` failed the scan check as planted, but with ``chain 3:
+  scan_out does not return the pattern`` instead of the expected ``scan_out is x at clock``.
+
+``make ir_budget`` on this database with the sign-off's power table and the memories at their
+1.5 mW budget: VDD 9.2 mV (1.31%), VSS 8.4 mV (1.21%), 43.29 mW: IR BUDGET PASS.
+
+Causes and changes (commit fa8679a):
+
+- The net ``clknet_1_0__leaf_status_clk`` is driven by ``clkbuf_1_0__f_status_clk`` (BUFx12f, SLVT
+  already) at (82.7, 101.3) um and feeds 11 leaf buffers and one dummy load of the tree builder
+  (``clkload13``); the farthest leaf buffers stand 33 and 39 um to the west. The tree stage splits
+  such roots, but counted the dummy load as another sink and left the net whole. The dummy loads
+  now go into the groups with the leaf buffers. On this database no other tree net changes by
+  that rule (a one-off count over every clock net).
+- The flip-flop whose scan enable the fault ties low captures its functional input; here that is
+  a known value, so the scan check reports a pattern mismatch. The fault now expects the check's
+  failure line, ``SCAN SHIFT FAIL``, as ``scan_si_swap`` does.
+
+The change to the tree stage reruns the flow from the tree. The frozen database above, the
+sign-off's figures and the layout picture (``cpr_final.png`` here, the route-fixed database
+at commit 9993c6f) are superseded by the last call.
+
+Last call (commit fa8679a)
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit fa8679a in the same folder keeps synthesis,
+floorplan, placement and its repair (their inputs are unchanged) and reruns the flow from the
+tree. It was still running when the session ended; a session's end stops it, and the same call
+resumes from the last finished stage.

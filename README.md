@@ -24,6 +24,41 @@ the frozen routed database.
 The frozen design's layout (runs full-4 and full-5, the same picture) is
 [runs/full-4/cpr_final.png](runs/full-4/cpr_final.png).
 
+## Release 1.1 (in progress, not released)
+
+Release 1.0's two open rows, power and ir, came from a misstated limit: the specification's
+negative added memory power (`[power] macro_mw`), meant to bring each memory to its 1.5 mW
+budget. `signoff` takes only an added power above zero, as its documentation of the power check
+states, so its refusal was correct and was wrongly listed as a fault of the command. The limit
+is corrected, and the sign-off now counts each memory at the stand-in Liberty's power, about
+5.85 mW at the workload. On release 1.0's grid the static drop on VDD is then over the limit:
+2.74% frozen and 2.75% after the ECO, against 2.5% ([runs/grid-1](runs/grid-1/record.rst)).
+
+Done for release 1.1 so far:
+
+- Grid (commit 283781d): M7 pairs in every free gap between the reserved stripes, two in each
+  wide gap, the core's edge gaps included (the east gap had no VDD strap, so the east memories
+  and the output stage were fed over up to 16 um of M6); M8 pairs at half the pitch. Laid on run
+  full-5's databases by `make grid_trial`: VDD 2.73% to 1.24%, VSS 2.09% to 1.08% at the Liberty
+  power (run grid-1, three changes recorded).
+- Route edit by query (commits ea4dd54, 9993c6f): flow/route_edit.tcl finds the access vias at the
+  end of `A2O1A1Ixp33` C inputs itself and fails when a marker remains; on run full-5's database it
+  repeats that run's edit, and on run full-6's route it moved the one via found there.
+- Run full-6 ([runs/full-6](runs/full-6/record.rst)), one `make signoff SIGNOFF_FLAGS=--record`
+  from a clean checkout on the new grid, not finished. Its first frozen database (commit 9993c6f)
+  was signed off: SIGNOFF FAIL, 27 checks pass, among them power (86.84 mW, estimate) and ir
+  (VDD 1.42%, VSS 1.28% at the Liberty power, estimates); `make ir_budget` at the 1.5 mW budget
+  1.31% and 1.21%. Setup +13.2 ps, hold +5.1 ps. Only faults failed: the clean design fails the
+  own check of clock slew at TT (66.9 ps at two leaf buffers of a status clock branch whose root
+  the tree stage left whole because of a dummy load), and a scan fault gave another failure line
+  than the expected one. Both are changed at commit fa8679a, and the same `make signoff` call
+  runs again from the tree stage; it was still running at this landing, with the ECO, the
+  sign-offs, the release runs and the views still to come.
+
+Open for release 1.1: the rerun of run full-6 from the tree stage, its frozen sign-off, the ECO
+on the new database and its sign-off, the own checks of both databases, the views and the
+release runs. signoff/pending is empty: no check is listed as open.
+
 ## Release 1.0
 
 Release 1.0 is the frozen design and the kit-update ECO of run full-5, one `make signoff` from
@@ -31,10 +66,13 @@ a clean checkout that rebuilt both from the committed files, with the hand-off v
 database. Neither configuration reaches SIGNOFF PASS. In both release runs every check passes
 except power and ir, which `signoff` 1.6d cannot run: it refuses the specification's negative
 added memory power, which brings each memory to its 1.5 mW budget. These two checks stand open
-as tool rows in [signoff/pending](signoff/pending), and the project's `make ir_budget` stands
+as tool rows in signoff/pending (as it stood at commit 670e9dc), and the project's `make ir_budget` stands
 in for them (static drop 1.38% on VDD and 1.30% on VSS for the frozen design, 1.39% and 1.32%
 for the ECO, limit 2.5%). The release is made with those two rows open; no other check is open
-in either release run.
+in either release run. Correction (run grid-1): those two rows rested on a misstated limit, not on
+a fault of the command, whose refusal matches its documentation; under the corrected limit the
+sign-off's VDD drop on release 1.0's databases is 2.74% and 2.75%, over the 2.5% limit (see
+Release 1.1).
 
 | Release run | Configuration | Database | Commit | Result |
 |---|---|---|---|---|
@@ -44,7 +82,7 @@ in either release run.
 Earlier release runs on equal databases: frozen design at f42252e (28 pass, only
 power and ir fail), ECO of run eco-4 at dbe7aa2 (29 pass, only power and ir fail).
 
-## Status
+## Status of release 1.0 (run full-5)
 
 - Run full-5 ([runs/full-5](runs/full-5/record.rst)): one `make signoff
   SIGNOFF_FLAGS=--record` from a clean checkout into a new build folder, started at commit
@@ -64,13 +102,14 @@ power and ir fail), ECO of run eco-4 at dbe7aa2 (29 pass, only power and ir fail
     database.
   - Release runs (commit 5effbf9): see the table above.
 
-Open, each with a row in signoff/pending:
+Open in release 1.0, with a row in its signoff/pending:
 
-- Power and static drop (both configurations): the specification brings each memory to its
+- Power and static drop (both configurations): the specification brought each memory to its
   1.5 mW budget by a negative added power, which `signoff` 1.6d refuses, so its power and ir
-  checks cannot run. This is listed as a fault of the command (tried again in runs eco-3, full-4,
-  eco-4 and full-5), and the project's own `make ir_budget` stands in: 1.38% on VDD and 1.30% on VSS
-  against 2.5% (runs full-4 and full-5), 1.39% and 1.32% for the ECO (runs eco-4 and full-5).
+  checks could not run. This was listed as a fault of the command (tried again in runs eco-3,
+  full-4, eco-4 and full-5); it was a misstated limit (Release 1.1). The project's own
+  `make ir_budget` stood in: 1.38% on VDD and 1.30% on VSS against 2.5% (runs full-4 and full-5),
+  1.39% and 1.32% for the ECO (runs eco-4 and full-5).
 
 Closed in runs full-4, full-5 and eco-4: one `make signoff` from a clean checkout rebuilds and
 signs off both the frozen design and the ECO with only the tool rows open (run full-5); the routing markers of the
@@ -122,7 +161,8 @@ SS with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
 | Starting utilization 51%, outline 2:3, die at most 16,470 um2 | 0.512, core 102.6 x 153.9 um, die 16,462 um2 (final 0.543 with macros) | unchanged (final 0.574 with macros) | make check_layout, sign-off goals |
 | One third of M7 free for the chip | 1,463 of 1,603 tracks free, all of the six stripes | 1,409 of 1,603 free, all of the six stripes | make check_layout |
 | Signals on M1 to M7, supply on M8 and M9 | met | met | sign-off routing |
-| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.30% (own check; the sign-off's is open) | VDD 1.39%, VSS 1.32% (own check; the sign-off's is open) | make ir_budget |
+| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.30% (own check) | VDD 1.39%, VSS 1.32% (own check) | make ir_budget |
+| The same drop with the memories at the stand-in Liberty's power (5.85 mW), as the sign-off counts them under the corrected limit | VDD 2.74%, VSS 2.13%: over the limit (run grid-1; 1.42% and 1.28% on the new grid's first database of run full-6) | VDD 2.75%, VSS 2.14%: over the limit (run grid-1) | sign-off ir, estimates |
 | Full scan, 16 chains | 16 chains of 297 and 298; shift simulation passes | shift simulation passes on the ECO netlist (16 chains, 4,757 flip-flops) | make check_placement, make scan_shift |
 | No unknown output after reset | none on the RTL; on the netlist no unknown control output, and known, equal outputs from three power-up states | the same on the ECO netlist | make reset_x, make reset_x_gates |
 | Routing, DRC, LVS | 0 markers after the route edit; DRC and LVS pass | routing (0 markers), DRC and LVS pass | sign-off |
@@ -146,9 +186,10 @@ what the command does not measure, or cannot run here:
   RTL and on the final netlist, and three power-up states on the netlist;
 - `make check_layout`: the SLVT share, utilization, the M7 reservation, and clock insertion,
   skew and slew at every pin of the tree at SS, TT and FF;
-- `make ir_budget`: static drop of VDD and VSS with the memories at their 1.5 mW budget, which
-  stands in for the sign-off's power and ir checks while the command refuses the
-  specification's memory power;
+- `make ir_budget`: static drop of VDD and VSS with the memories at their 1.5 mW budget, the
+  specification's case, beside the sign-off's ir check, which counts the memories at their
+  Liberty power; `make grid_trial` lays flow/pdn.tcl on a routed database and runs the same drop
+  at the table's power, to judge a grid change before the flow runs again;
 - `make eco_count`: banned instances, the share of changed instances, macros, outline and pins
   of the ECO database against the frozen one;
 - `make check_placement`: the placed design and the flow's settings against the floorplan and
@@ -168,7 +209,8 @@ each mode. `make views_check` reads them back. Views that rest on the memory's t
 model are marked as estimates. [doc/integration.rst](doc/integration.rst) describes them. They
 were built from run full-5's ECO database (commit 9a784fc) and read back by `make views_check`
 (all items pass, the same figures as run eco-4's views); that database is not signed off (power
-and ir open), so neither are the views.
+and ir were open, and under the corrected limit its VDD drop is over the limit), so neither are
+the views. Views of the new grid follow the ECO of run full-6.
 
 ## Tools
 
