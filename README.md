@@ -22,7 +22,9 @@ the frozen routed database.
 ![Routed layout of the ECO database, run full-5 (the same picture as run eco-4)](runs/eco-4/cpr_eco.png)
 
 The frozen design's layout (runs full-4 and full-5, the same picture) is
-[runs/full-4/cpr_final.png](runs/full-4/cpr_final.png).
+[runs/full-4/cpr_final.png](runs/full-4/cpr_final.png). The first route-fixed database on the new
+grid (run full-6, commit 9993c6f, superseded by its rerun from the tree stage) is
+[runs/full-6/cpr_final.png](runs/full-6/cpr_final.png).
 
 ## Release 1.1 (in progress, not released)
 
