@@ -99,8 +99,11 @@ Causes and changes (commit fa8679a):
   already) at (82.7, 101.3) um and feeds 11 leaf buffers and one dummy load of the tree builder
   (``clkload13``); the farthest leaf buffers stand 33 and 39 um to the west. The tree stage splits
   such roots, but counted the dummy load as another sink and left the net whole. The dummy loads
-  now go into the groups with the leaf buffers. On this database no other tree net changes by
-  that rule (a one-off count over every clock net).
+  now go into the groups with the leaf buffers. A one-off count over the clock nets of the
+  routed database found only this net newly meeting the rule; in the rerun's tree stage the
+  rule split both status clock roots (``clknet_1_0__leaf_status_clk``, 11 sinks, and
+  ``clknet_1_1__leaf_status_clk``, 12 sinks, four groups each) beside the five gated roots split
+  before (7 nets, 28 buffers). Why the count missed the second net was not traced.
 - The flip-flop whose scan enable the fault ties low captures its functional input; here that is
   a known value, so the scan check reports a pattern mismatch. The fault now expects the check's
   failure line, ``SCAN SHIFT FAIL``, as ``scan_si_swap`` does.
