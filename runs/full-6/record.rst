@@ -117,5 +117,7 @@ Last call (commit fa8679a)
 
 ``make signoff SIGNOFF_FLAGS=--record`` at commit fa8679a in the same folder keeps synthesis,
 floorplan, placement and its repair (their inputs are unchanged) and reruns the flow from the
-tree. It was still running when the session ended; a session's end stops it, and the same call
-resumes from the last finished stage.
+tree. The tree and its repair gave 0.0 ps of setup and +10.0 ps of hold at FF (flow's timing),
+global route and its repair -15.5 ps (TNS -121.7 ps) and +10.1 ps, with no overflow on any
+layer. Detailed routing was running when the session ended; a session's end stops the call, and
+the same call resumes from the last finished stage (the global route's).

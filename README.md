@@ -54,8 +54,9 @@ Done for release 1.1 so far:
   own check of clock slew at TT (66.9 ps at two leaf buffers of a status clock branch whose root
   the tree stage left whole because of a dummy load), and a scan fault gave another failure line
   than the expected one. Both are changed at commit fa8679a, and the same `make signoff` call
-  runs again from the tree stage; it was still running at this landing, with the ECO, the
-  sign-offs, the release runs and the views still to come.
+  runs again from the tree stage; at this landing its tree stage and global route were done
+  (-15.5 ps by the flow's estimate after global route, no overflow) and detailed routing was
+  running, with the ECO, the sign-offs, the release runs and the views still to come.
 
 Open for release 1.1: the rerun of run full-6 from the tree stage, its frozen sign-off, the ECO
 on the new database and its sign-off, the own checks of both databases, the views and the
