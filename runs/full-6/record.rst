@@ -100,10 +100,13 @@ Causes and changes (commit fa8679a):
   (``clkload13``); the farthest leaf buffers stand 33 and 39 um to the west. The tree stage splits
   such roots, but counted the dummy load as another sink and left the net whole. The dummy loads
   now go into the groups with the leaf buffers. A one-off count over the clock nets of the
-  routed database found only this net newly meeting the rule; in the rerun's tree stage the
-  rule split both status clock roots (``clknet_1_0__leaf_status_clk``, 11 sinks, and
-  ``clknet_1_1__leaf_status_clk``, 12 sinks, four groups each) beside the five gated roots split
-  before (7 nets, 28 buffers). Why the count missed the second net was not traced.
+  routed database found only this net newly meeting the rule. In the rerun's tree stage the rule
+  split both status clock roots (``clknet_1_0__leaf_status_clk``, 11 sinks, and
+  ``clknet_1_1__leaf_status_clk``, 12 sinks, four groups each) beside the five gated roots (7
+  nets, 28 buffers). The second status root has no dummy load and was split by the old rule as
+  well: the first routed database holds 24 split buffers (6 nets), and its
+  ``clknet_1_1__leaf_status_clk`` drives 4 of them, so the count was right (read with a one-off
+  script on that database in this run's folder).
 - The flip-flop whose scan enable the fault ties low captures its functional input; here that is
   a known value, so the scan check reports a pattern mismatch. The fault now expects the check's
   failure line, ``SCAN SHIFT FAIL``, as ``scan_si_swap`` does.
@@ -121,3 +124,35 @@ tree. The tree and its repair gave 0.0 ps of setup and +10.0 ps of hold at FF (f
 global route and its repair -15.5 ps (TNS -121.7 ps) and +10.1 ps, with no overflow on any
 layer. Detailed routing was running when the session ended; a session's end stops the call, and
 the same call resumes from the last finished stage (the global route's).
+
+The same call was started again at commit 9d06a30 (records only since fa8679a) in the same
+folder; it resumed with detailed routing.
+
+Repeatability and the hold figure
+---------------------------------
+
+Two points that the issue on the static drop lists as not traced were read on this run's and run
+full-5's folders:
+
+- Placement repeats. The flow's placement and placement repair stages were run a second time at
+  eight threads from this run's floorplan database, in a scratch folder with this checkout's
+  configuration: each database (``3_1`` to ``3_6`` and ``3_place``) has the same md5 as this
+  run's. The folders of run full-5 and of the clean checkout before it also agree at every stage
+  from the floorplan to the placement repair. The main build folder that differed holds a
+  floorplan database whose DEF equals the others' byte for byte; its binary differs only in the
+  V9 cut's resistance (0 against 6.3), which ``flow/layer_rc.tcl`` sets since commit f9aef49. That
+  database predates the file's cut list, and its stamps were carried over when the stage hashes
+  were introduced; run full-5's record gives how the placement then diverged. The floorplan
+  stage also writes the layer RC file's cut resistances into its database, but its hash does not
+  count that file. Each later stage sources the file again when it loads the database, so the
+  values that it times with are the file's; adding the file to the floorplan hash would rerun
+  every stage, and is left until this run's release is made.
+- Hold: run full-5's sign-off gave +3.2 ps of hold where its route fix's own extraction gave
+  +5.5 ps. The sign-off's worst hold was in the shift mode at SS (``scan_in[13]`` to
+  ``status_pipe[4][48]``, under the shift mode's constraints). The route fix times one session
+  under the flow's SDC, in which the scan ports take ``core_clk`` with zero input delay, and its
+  +5.5 ps is its SS figure; in the functional mode the sign-off read +25.8 ps at SS and +6.2 ps at
+  FF, the route fix's FF figure. The two hold figures therefore come from different constraints
+  on the scan inputs; the route fix's SS path was not read, and the 2.3 ps between the figures
+  were not traced further. In this run's first frozen database the sign-off and the route fix
+  both read +5.1 ps at FF.
