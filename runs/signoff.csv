@@ -3,17 +3,18 @@ cpr,bench_cycles,3065
 cpr,bench_steady_end_ns,2857.34
 cpr,bench_steady_start_ns,49.393
 cpr,bench_symbols_per_cycle,4
-cpr,cell_area_um2,6227.67
+cpr,cell_area_um2,6247.09
 cpr,core_area_um2,15790.1
 cpr,die_area_um2,16462
 cpr,excepted_endpoints,32
 cpr,exceptions,4
-cpr,hold_slack_ns,0.003182
+cpr,hold_slack_ns,0.006858
 cpr,period_ns,0.941176
-cpr,setup_slack_ns,0.025682
+cpr,power_mw,86.837
+cpr,setup_slack_ns,0.018097
 cpr,synth_cells,50468
 cpr,timed_endpoints,20770
-cpr,wire_length_um,230567
+cpr,wire_length_um,230060
 cpr-eco,bench_cycles,3065
 cpr-eco,bench_steady_end_ns,2857.34
 cpr-eco,bench_steady_start_ns,49.393

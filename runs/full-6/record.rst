@@ -1,5 +1,6 @@
-.. note:: This run is not finished. Its last call was started at commit fa8679a and was still
-   rerunning the flow from the tree stage when the session ended.
+.. note:: This run is not finished. Its last call (started at commit fa8679a, resumed at
+   commit 9d06a30) has signed off the frozen design; the ECO was in its rounds when this record
+   was written.
 
 Run full-6: the new grid from a clean checkout
 ==============================================
@@ -127,6 +128,52 @@ the same call resumes from the last finished stage (the global route's).
 
 The same call was started again at commit 9d06a30 (records only since fa8679a) in the same
 folder; it resumed with detailed routing.
+
+- Detailed routing: 15,217 violations after the first iteration, 0 at the end; 2 h 29 min on
+  eight threads (peak 18.3 GB).
+- Route edit by query: ``0 access vias reach beyond the C input of 1136 cells``; nothing to move
+  in this route.
+- Route fix (its own extraction, flow SDC): no pin over its slew limit; setup rounds moved 129
+  cells to SLVT (setup +18.0 ps), a hold round 2 cells to RVT; 1,189 SLVT cells back to LVT for
+  the share; 1,320 swaps; setup +18.1 ps at SS, hold +7.1 ps at SS and +3.2 ps at FF.
+
+Frozen sign-off (commit 9d06a30)
+--------------------------------
+
+The call's frozen sign-off (``signoff run signoff/cpr.toml --record``, signoff 1.6d) gave
+**SIGNOFF PASS cpr: 28 passed** (not applicable: lock, frozen, antenna, rebuilt, levels,
+record). Figures from its report:
+
+- setup +18.1 ps (func, SS: ``g_stream[0].u_window_sum.old_distance[17]`` to ``sums[41]``);
+  hold +6.9 ps (shift mode at FF, ``scan_in[6]`` to ``u_ls_mapper.active[2][9]``; func at FF
+  +6.9 ps, ``g_stream[0].g_lane[3].u_lane.y[6]`` to ``ey_low[6]``); the route fix's +3.2 ps at FF
+  is its own extraction under the flow SDC;
+- power 86.84 mW at TT on the workload, 58.55 mW of it in the ten memories at their Liberty
+  power;
+- ir: VDD 1.42% (9.91 mV, at ``clkbuf_memory_4``, 62.86, 71.01 um), VSS 1.28% (8.96 mV, at
+  ``clkbuf_memory_9``, 87.16, 51.84 um), against 2.5%;
+- 54,926 placed cells, 6,247 um2 of cells, utilisation 55.1%; clock slew 43.5 ps at register
+  clock pins, register skew 72.5 ps and port skew 34.0 ps (the sign-off's figures);
+- routing, DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants and all ten
+  faults pass.
+
+The frozen design's own checks (``make own_checks`` in the run's folder, on the same database,
+ahead of the call's own run of them after the ECO) all pass:
+
+- ``make scan_shift``: SCAN SHIFT PASS, 16 chains, 4,757 flip-flops, 426 clocks;
+- ``make reset_x`` and ``make reset_x_gates``: RESET X PASS on the RTL and on the netlist
+  (control outputs known from cycle 6; known, equal outputs from the three power-up states);
+- ``make check_layout``: SLVT 27.0% of 54,110 logic cells; utilization 0.512 at the floorplan,
+  0.544 final; 1,298 of 1,603 M7 tracks free, 90 in each of the six stripes; register skew
+  72.5 ps at SS, 55.0 ps at TT, 45.4 ps at FF; port registers at most 28.8 ps from the register
+  mean at SS (limit 47.1); clock slew at TT 57.9 ps at the worst tree pin
+  (``clkbuf_leaf_21_clk/A``), 43.5 ps at register and macro clock pins, limit 60;
+- ``make ir_budget`` (memories at their 1.5 mW budget, the sign-off's power table): VDD 9.2 mV
+  (1.31%), VSS 8.4 mV (1.21%), 43.29 mW: IR BUDGET PASS.
+
+``cpr_final.png`` here is this route-fixed database (``make layout_image`` in the run's folder).
+runs/signoff.csv holds its recorded figures (the ``cpr`` rows); the ``cpr-eco`` rows are still
+run full-5's until this run's ECO is signed off.
 
 Repeatability and the hold figure
 ---------------------------------

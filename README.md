@@ -22,9 +22,8 @@ the frozen routed database.
 ![Routed layout of the ECO database, run full-5 (the same picture as run eco-4)](runs/eco-4/cpr_eco.png)
 
 The frozen design's layout (runs full-4 and full-5, the same picture) is
-[runs/full-4/cpr_final.png](runs/full-4/cpr_final.png). The first route-fixed database on the new
-grid (run full-6, commit 9993c6f, superseded by its rerun from the tree stage) is
-[runs/full-6/cpr_final.png](runs/full-6/cpr_final.png).
+[runs/full-4/cpr_final.png](runs/full-4/cpr_final.png). The frozen design on the new grid, signed
+off (run full-6, commit 9d06a30), is [runs/full-6/cpr_final.png](runs/full-6/cpr_final.png).
 
 ## Release 1.1 (in progress, not released)
 
@@ -45,22 +44,24 @@ Done for release 1.1 so far:
   power (run grid-1, three changes recorded).
 - Route edit by query (commits ea4dd54, 9993c6f): flow/route_edit.tcl finds the access vias at the
   end of `A2O1A1Ixp33` C inputs itself and fails when a marker remains; on run full-5's database it
-  repeats that run's edit, and on run full-6's route it moved the one via found there.
+  repeats that run's edit, and on run full-6's first route it moved the one via found there
+  (the rerun's route has none).
 - Run full-6 ([runs/full-6](runs/full-6/record.rst)), one `make signoff SIGNOFF_FLAGS=--record`
   from a clean checkout on the new grid, not finished. Its first frozen database (commit 9993c6f)
-  was signed off: SIGNOFF FAIL, 27 checks pass, among them power (86.84 mW, estimate) and ir
-  (VDD 1.42%, VSS 1.28% at the Liberty power, estimates); `make ir_budget` at the 1.5 mW budget
-  1.31% and 1.21%. Setup +13.2 ps, hold +5.1 ps. Only faults failed: the clean design fails the
-  own check of clock slew at TT (66.9 ps at two leaf buffers of a status clock branch whose root
-  the tree stage left whole because of a dummy load), and a scan fault gave another failure line
-  than the expected one. Both are changed at commit fa8679a, and the same `make signoff` call
-  runs again from the tree stage; at this landing its tree stage and global route were done
-  (-15.5 ps by the flow's estimate after global route, no overflow) and detailed routing was
-  running, with the ECO, the sign-offs, the release runs and the views still to come.
+  failed only the faults check (the clean design failed the own check of clock slew at TT at a
+  status clock root that the tree stage left whole because of a dummy load, and a scan fault gave
+  another failure line); both are changed at commit fa8679a, and the call ran again from the tree
+  stage.
+- Frozen design of run full-6 (the call resumed at commit 9d06a30): **SIGNOFF PASS, 28 checks
+  pass**, among them setup +18.1 ps, hold +6.9 ps, power 86.84 mW and ir (VDD 1.42%, VSS 1.28%,
+  memories at their Liberty power; the two figures are estimates, as the sign-off marks them).
+  Every own check on it passes (scan shift, reset, layout with 57.9 ps of clock slew at TT,
+  `make ir_budget` 1.31% and 1.21%). The layout picture is
+  [runs/full-6/cpr_final.png](runs/full-6/cpr_final.png).
 
-Open for release 1.1: the rerun of run full-6 from the tree stage, its frozen sign-off, the ECO
-on the new database and its sign-off, the own checks of both databases, the views and the
-release runs. signoff/pending is empty: no check is listed as open.
+Open for release 1.1: the ECO on run full-6's database (its first round was running at this
+landing), its sign-off and own checks, the views and the release runs of both configurations.
+signoff/pending is empty: no check is listed as open.
 
 ## Release 1.0
 
