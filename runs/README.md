@@ -1,8 +1,9 @@
 # Runs
 
 One row per run that decided something. runs/signoff.csv holds the main figures of the last
-full sign-offs, written by `signoff run signoff/cpr.toml --record` (run full-4, route fix with the route edit; run full-5 wrote the same figures) and
-`signoff run signoff/cpr_eco.toml --record` (run eco-4; run full-5 wrote the same figures).
+full sign-offs, written by `signoff run signoff/cpr.toml --record` (the `cpr` rows: run full-6's
+frozen design, commit 9d06a30) and `signoff run signoff/cpr_eco.toml --record` (the `cpr-eco`
+rows: run eco-4; run full-5 wrote the same figures).
 Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the memories and
 28 ps of setup uncertainty, with ideal clocks before the tree. Routed runs give the sign-off's figures: setup at SS and the worst hold over SS and FF.
 
