@@ -1,6 +1,6 @@
 .. note:: This run is not finished. Its last call (started at commit fa8679a, resumed at
-   commit 9d06a30) has signed off the frozen design; the ECO was in its rounds when this record
-   was written.
+   commit 9d06a30) has signed off the frozen design; the ECO was routing its second round when
+   the session ended, which stops the call.
 
 Run full-6: the new grid from a clean checkout
 ==============================================
@@ -203,3 +203,36 @@ full-5's folders:
   on the scan inputs; the route fix's SS path was not read, and the 2.3 ps between the figures
   were not traced further. In this run's first frozen database the sign-off and the route fix
   both read +5.1 ps at FF.
+
+ECO (commit 9d06a30, not finished)
+----------------------------------
+
+The call's ECO part started from the route-fixed database at 09:59 (UTC, the machine's clock),
+on ten threads (``ECO_THREADS``). Figures by the stages' extraction at SS (setup) and FF
+(hold), against run eco-4's, the same ECO on run full-4's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run full-6
+     - Run eco-4
+   * - start (frozen database at the raised capacitance)
+     - +5.3 ps / +5.8 ps
+     - +5.3 ps
+   * - first round (11,781 banned cells swapped, 1,136 split; 14,124 cells new, resized or
+       moved; every signal net routed again)
+     - -41.8 ps, TNS -2,126 ps / +8.9 ps
+     - -49.3 ps
+   * - second round, its repair on the first round's extraction
+     - -30.0 ps, TNS -55.9 ps / +8.9 ps (routing again when the session ended)
+     - -5.6 ps after its route
+
+The second round's repair kept 181 changes in five passes and left one endpoint group it could
+not mend: ``u_input_stage.symbol_data[70]`` to ``g_stream[3].g_lane[5].u_lane.x[10]`` (-30.0 ps),
+``x[9]`` (-14.6 ps) and ``x[11]`` (-10.9 ps). The path runs through 24 cells, all SLVT already,
+three of them halves of split cells (``_eco`` AND2x2 ahead of an OAI21), launched from a port
+register behind the input stage's clock delay chain and captured behind a lane's rotation clock
+gate. Its figure after the second round's route, and whether the third round's clock delay at the
+endpoint (``eco/eco_skew.tcl``) and the closing swaps mend it, are for the next call: the same
+call in the same folder resumes from the last finished stage (the first round's).

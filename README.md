@@ -59,8 +59,11 @@ Done for release 1.1 so far:
   `make ir_budget` 1.31% and 1.21%). The layout picture is
   [runs/full-6/cpr_final.png](runs/full-6/cpr_final.png).
 
-Open for release 1.1: the ECO on run full-6's database (its first round was running at this
-landing), its sign-off and own checks, the views and the release runs of both configurations.
+Open for release 1.1: the ECO on run full-6's database, its sign-off and own checks, the views
+and the release runs of both configurations. At this landing the ECO's first round was done
+(-41.8 ps by its extraction, run eco-4 -49.3 ps) and its second round was routing after a repair
+that left -30.0 ps on one input-stage-to-lane path (run eco-4 reached -5.6 ps after its second
+route); whether the third round and the closing swaps mend it is not yet known.
 signoff/pending is empty: no check is listed as open.
 
 ## Release 1.0
