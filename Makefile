@@ -38,7 +38,9 @@ config_until = sed '/^\# $(1)$$/,$$d' flow/config.mk
 hash = $(shell (echo '$(subst $(CURDIR)/,,$(1))'; cat $(2)) | sha256sum | cut -c1-16)
 
 SYNTH_HASH := $(call hash,$(NUM_PHASES) $(DONT_USE) $(shell $(call config_until,FLOORPLAN) | sha256sum),$(RTL) constraints/cpr_func.sdc constraints/cpr_flow.sdc)
-FLOORPLAN_HASH := $(call hash,$(SYNTH_HASH) $(shell $(call config_until,PLACEMENT) | sha256sum),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl)
+# The floorplan stage writes the layer RC file's cut resistances into its database, so the file
+# counts from here on.
+FLOORPLAN_HASH := $(call hash,$(SYNTH_HASH) $(shell $(call config_until,PLACEMENT) | sha256sum),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl)
 # Placement is the first stage that reads the layer RC and runs on several threads; both count
 # from here on, since timing-driven placement gave other buffers with either changed.
 PLACE_HASH := $(call hash,$(FLOORPLAN_HASH) $(NUM_CORES) $(CPR_LAYER_RC_BASE) $(shell $(call config_until,TIMING REPAIR) | sha256sum),flow/global_place_post.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/layer_rc.tcl)
