@@ -151,7 +151,10 @@ record). Figures from its report:
 - power 86.84 mW at TT on the workload, 58.55 mW of it in the ten memories at their Liberty
   power;
 - ir: VDD 1.42% (9.91 mV, at ``clkbuf_memory_4``, 62.86, 71.01 um), VSS 1.28% (8.96 mV, at
-  ``clkbuf_memory_9``, 87.16, 51.84 um), against 2.5%;
+  ``clkbuf_3_0__f_g_stream[2].u_derotate.product_clk``, 87.16, 51.84 um), against 2.5%
+  (corrected: this line first named ``clkbuf_memory_9``, which stands at 87.16, 51.57 um; run
+  full-7's sign-off of the same database names the tree buffer at this point, as this run's first
+  sign-off did);
 - 54,926 placed cells, 6,247 um2 of cells, utilisation 55.1%; clock slew 43.5 ps at register
   clock pins, register skew 72.5 ps and port skew 34.0 ps (the sign-off's figures);
 - routing, DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants and all ten

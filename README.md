@@ -59,11 +59,18 @@ Done for release 1.1 so far:
   `make ir_budget` 1.31% and 1.21%). The layout picture is
   [runs/full-6/cpr_final.png](runs/full-6/cpr_final.png).
 
-Open for release 1.1: the ECO on run full-6's database, its sign-off and own checks, the views
-and the release runs of both configurations. At this landing the ECO's first round was done
-(-41.8 ps by its extraction, run eco-4 -49.3 ps) and its second round was routing after a repair
-that left -30.0 ps on one input-stage-to-lane path (run eco-4 reached -5.6 ps after its second
-route); whether the third round and the closing swaps mend it is not yet known.
+- Run full-7 ([runs/full-7](runs/full-7/record.rst)): run full-6's build folder was lost with
+  its machine during the ECO, so the same `make signoff SIGNOFF_FLAGS=--record` was started
+  again from a clean checkout (commit 17aacc8) into an empty build folder. Its frozen part
+  repeats run full-6's exactly: the same stage figures, the same route fix, **SIGNOFF PASS, 28
+  checks pass** with the same figures and recorded rows, the same layout picture (same md5),
+  and every own check passes with the same figures.
+
+Open for release 1.1: the ECO on run full-7's database, its sign-off and own checks, the views
+and the release runs of both configurations. At this landing the call was in the ECO's rounds
+(run full-6 reached -41.8 ps after the first round and -30.0 ps after the second round's repair,
+on one input-stage-to-lane path; run eco-4 reached -5.6 ps after its second route); whether the
+third round and the closing swaps mend it is not yet known.
 signoff/pending is empty: no check is listed as open.
 
 ## Release 1.0
