@@ -32,11 +32,22 @@ sessions, each a stage of its own on the extraction of the database before it:
   run eco-2, about 20 minutes an attempt, and was given up;
 - ``eco/eco_skew.tcl`` runs ahead of the repair from the third round on (``ECO_SKEW_FROM_ROUND``).
   From the extraction alone, before any edit, it picks the scan registers at the end of paths
-  under the margin whose launched paths keep the margin plus 30 ps at SS and whose data, scan
-  and enable inputs keep 5 ps of hold after 18 ps more at FF, and puts a ``BUFx2_ASAP7_75t_L``
-  between each one's clock pin and its leaf net (``eco_skew_N``), placed with every other cell
-  locked and given guides by an incremental global route. The flow's SDC leaves scan enable
-  free, so the scan input's hold in this timing stands for the shift mode's.
+  under the margin and delays each one's clock by one to three ``BUFx2_ASAP7_75t_L`` in a row
+  between its clock pin and its leaf net (``eco_skew_N``): as many as the miss needs at 15 ps
+  each at SS, and no more than its launched paths allow (the margin plus 30 ps at SS per buffer)
+  and its data and enable inputs allow (5 ps of hold after 18 ps more per buffer at FF). The scan
+  input is mostly fed straight from the register before it in the chain; where its hold would
+  fall under 5 ps, buffers of the same kind go in front of it as well (``eco_skew_si_N``, counted
+  at 9 ps each at FF, at most twice the clock's count), paid for by the scan input's setup. The
+  buffers are placed with every other cell locked and given guides by an incremental global
+  route. The flow's SDC leaves scan enable free, so the scan input's hold in this timing stands
+  for the shift mode's. Until run full-7, the step put one buffer on the clock only and
+  left a register whose scan input's hold would fall under the floor as it was: on run full-7's
+  first round that left the lane registers of the one stuck path untouched (scan input hold 20 to
+  23 ps); with the change, a trial of the step on that round's database moved
+  ``g_stream[3].g_lane[5].u_lane.x[10]`` from -36.4 to +11.6 ps at SS with three clock buffers
+  (new nets unextracted), its enable input's hold from 61.9 to 33.0 ps and its scan input's from
+  22.6 to 60.5 ps at FF.
 
 - ``eco/eco_vt.tcl`` closes on the last round's routed database and its extraction. It only
   swaps cells for the same cell in another threshold voltage, so footprints, pins and wires stay

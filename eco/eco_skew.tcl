@@ -10,13 +10,19 @@ set_thread_count $::env(ECO_THREADS)
 # After the sizing of a round, the last endpoints under the margin sit behind chains of SLVT
 # cells at their largest drive (run eco-2's second round: 24 cells from an input-stage register to
 # a lane register, stuck at -9.6 ps, where a trial of load isolation buffers gained 0.4 ps). This
-# step, ahead of a later round's repair, delays the clock of such an endpoint register by a
-# buffer between its clock pin and its leaf net, where the register has the slack to give: the
-# paths that it launches keep at least the margin plus the buffer's delay at SS, and its data
-# and scan inputs keep their hold slack above the buffer's delay at FF plus a floor. The figures
+# step, ahead of a later round's repair, delays the clock of such an endpoint register by one to
+# three buffers between its clock pin and its leaf net, where the register has the slack to give:
+# the paths that it launches keep at least the margin plus the buffers' delay at SS, and its data
+# and enable inputs keep their hold slack above the buffers' delay at FF plus a floor. The figures
 # come from this database's own extraction, read before any edit, and the choice is made from
 # them alone, so no timing query follows an edit. The flow's SDC leaves scan enable free, so the
 # scan input's hold in this timing stands for the shift mode's.
+# A register's scan input is mostly fed straight from the register before it in the chain, with
+# no cell between them (run full-7's first round: 18 to 23 ps of hold at the scan inputs of the
+# stuck lane registers, where the data and enable inputs had 50 ps and more), so a delayed clock
+# would leave it under the floor. Buffers of the same kind then go in front of the scan input as
+# well, so that the scan path is delayed with the clock; the scan input's setup (hundreds of ps)
+# pays for them.
 read_spef -corner slow $::env(RESULTS_DIR)/$stage.spef
 read_spef -corner fast $::env(RESULTS_DIR)/$stage.spef
 set slow [sta::find_scene slow]
@@ -43,6 +49,16 @@ if {$buffer_master eq "NULL"} {
 set delay_slow 30.0
 set delay_fast 18.0
 set hold_floor 5.0
+# The same buffer in front of a scan input adds at least 11.0 ps at FF (the table's least, at 5 ps
+# of input slew and 1.44 fF); one scan input is a smaller load, so the step counts 9 ps. At SS the
+# scan input's setup pays the 30 ps counted above.
+set scan_delay_fast 9.0
+# An endpoint further under the margin takes up to three clock buffers in a row, as many as its
+# miss needs at 15 ps each at SS (run full-7's first round: one buffer moved a lane register from
+# -36.4 to -20.6 ps with its new nets unextracted) and as its launched paths and input hold allow;
+# its scan input takes as many buffers as its hold needs by the counts above, up to twice as many.
+set clock_gain_slow 15.0
+set max_buffers 3
 
 proc pin_slack {pin kind} {
   return [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
@@ -74,10 +90,11 @@ dict for {name entry} $endpoints {
     puts "$name: no CLK and QN pins, left as it is"
     continue
   }
-  # Setup of the paths that the register launches, and hold at its data, scan and enable inputs.
+  # Setup of the paths that the register launches, and hold at its data and enable inputs and at
+  # its scan input.
   set launch_slack [pin_slack [dict get $pins QN] max]
   set hold 1e9
-  foreach input {D SI SE} {
+  foreach input {D SE} {
     if {[dict exists $pins $input]} {
       set value [pin_slack [dict get $pins $input] min]
       if {$value < 1e8} {
@@ -85,11 +102,41 @@ dict for {name entry} $endpoints {
       }
     }
   }
-  set verdict [expr {$launch_slack - $delay_slow >= $margin && $hold - $delay_fast >= $hold_floor}]
-  puts [format "%s: setup %.1f ps, launched paths %.1f ps, input hold %.1f ps: %s" $name $slack \
-    $launch_slack $hold [expr {$verdict ? "clock delayed" : "left as it is"}]]
-  if {$verdict} {
-    dict set chosen [$inst getName] $inst
+  set scan_hold 1e9
+  set scan_setup 1e9
+  if {[dict exists $pins SI]} {
+    set value [pin_slack [dict get $pins SI] min]
+    if {$value < 1e8} {
+      set scan_hold $value
+    }
+    set value [pin_slack [dict get $pins SI] max]
+    if {$value < 1e8} {
+      set scan_setup $value
+    }
+  }
+  set needed [expr {max(1, min($max_buffers, int(ceil(($margin - $slack) / $clock_gain_slow))))}]
+  set count 0
+  set scan_count 0
+  for {set n $needed} {$n >= 1} {incr n -1} {
+    if {$launch_slack - $n * $delay_slow < $margin || $hold - $n * $delay_fast < $hold_floor} {
+      continue
+    }
+    set m 0
+    while {$scan_hold - $n * $delay_fast + $m * $scan_delay_fast < $hold_floor && $m < 2 * $n} {
+      incr m
+    }
+    if {$scan_hold - $n * $delay_fast + $m * $scan_delay_fast >= $hold_floor &&
+        $scan_setup - $m * $delay_slow >= $margin} {
+      set count $n
+      set scan_count $m
+      break
+    }
+  }
+  puts [format "%s: setup %.1f ps, launched paths %.1f ps, input hold %.1f ps, scan input hold %.1f ps, setup %.1f ps: %s" \
+    $name $slack $launch_slack $hold $scan_hold $scan_setup \
+    [expr {$count == 0 ? "left as it is" : "clock through $count buffers, scan input through $scan_count"}]]
+  if {$count > 0} {
+    dict set chosen [$inst getName] [list $inst $count $scan_count]
   }
 }
 
@@ -98,25 +145,54 @@ dict for {name entry} $endpoints {
 # nets that lose a pin get guides for the round's route.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
-set index 0
-dict for {name inst} $chosen {
-  set clock_iterm [$inst findITerm CLK]
-  set leaf [$clock_iterm getNet]
-  while {[$block findInst eco_skew_$index] ne "NULL" || [$block findNet eco_skew_${index}_clk] ne "NULL"} {
-    incr index
+# Buffers in a row in front of an input pin; the last one drives the pin on a new net.
+proc buffer_input {inst pin count prefix suffix sig_type} {
+  set block $::block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "eco skew: [$inst getName] has no net at $pin"
   }
-  set buffer [odb::dbInst_create $block $buffer_master eco_skew_$index]
-  set net [odb::dbNet_create $block eco_skew_${index}_clk]
-  $net setSigType CLOCK
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  $clock_iterm disconnect
-  $clock_iterm connect $net
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm Y] connect $net
-  puts "$name: clock through [$buffer getName] on [$leaf getName]"
+  set names {}
+  for {set k 0} {$k < $count} {incr k} {
+    if {![info exists ::buffer_index($prefix)]} {
+      set ::buffer_index($prefix) 0
+    }
+    while {[$block findInst ${prefix}$::buffer_index($prefix)] ne "NULL" ||
+           [$block findNet ${prefix}$::buffer_index($prefix)$suffix] ne "NULL"} {
+      incr ::buffer_index($prefix)
+    }
+    set index $::buffer_index($prefix)
+    set buffer [odb::dbInst_create $block $::buffer_master ${prefix}$index]
+    set new_net [odb::dbNet_create $block ${prefix}${index}$suffix]
+    $new_net setSigType $sig_type
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    lappend names [$buffer getName]
+    set net $new_net
+  }
+  return $names
 }
-puts "Registers with a delayed clock: [dict size $chosen]"
+set clock_buffers 0
+set scan_buffers 0
+dict for {name entry} $chosen {
+  lassign $entry inst count scan_count
+  set leaf [[$inst findITerm CLK] getNet]
+  set names [buffer_input $inst CLK $count eco_skew_ _clk CLOCK]
+  incr clock_buffers $count
+  puts "$name: clock through [join $names {, }] on [$leaf getName]"
+  if {$scan_count > 0} {
+    set scan_net [[$inst findITerm SI] getNet]
+    set names [buffer_input $inst SI $scan_count eco_skew_si_ _net SIGNAL]
+    incr scan_buffers $scan_count
+    puts "$name: scan input through [join $names {, }] on [$scan_net getName]"
+  }
+}
+puts "Registers with a delayed clock: [dict size $chosen]; clock buffers: $clock_buffers, scan input buffers: $scan_buffers"
 figures "After the edits, new nets without parasitics"
 
 # PLACEMENT
