@@ -1,4 +1,4 @@
-.. note:: This run is not finished. Its call was running the ECO when this record last landed.
+.. note:: This run is not finished. Its call was stopped after the ECO's second round (State at this landing).
 
 Run full-7: run full-6's call again on a new machine
 ====================================================
@@ -96,3 +96,85 @@ ECO
 The call's ECO part started from the route-fixed database at 15:54, on ten threads, beside the
 frozen sign-off. Its start extraction gave +5.30 ps of setup at SS and +5.80 ps of hold at FF
 (run full-6: +5.3 ps / +5.8 ps).
+
+Figures by the stages' extraction at SS (setup) and FF (hold), against run full-6's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run full-7
+     - Run full-6
+   * - start (frozen database at the raised capacitance)
+     - +5.30 ps / +5.80 ps
+     - +5.3 ps / +5.8 ps
+   * - first round (11,781 banned cells swapped, 1,136 split; 14,124 cells new, resized or
+       moved; every signal net routed again), stamp 17:17
+     - -41.84 ps, TNS -2,126.34 ps / +8.92 ps
+     - -41.8 ps, TNS -2,126 ps / +8.9 ps
+   * - second round's repair on the first round's extraction (five passes, 181 changes kept)
+     - -30.0 ps, TNS -55.9 ps / +8.9 ps
+     - the same
+   * - second round after its route (stamp 18:39)
+     - -33.76 ps, TNS -108.99 ps / +8.61 ps (SS +14.03 ps); no slew or capacitance miss
+     - not reached (the session ended during its route)
+
+The ECO repeats run full-6's figures as far as run full-6 went.
+
+The third round's skew step (commit 4972d9c)
+--------------------------------------------
+
+The second round's repair leaves one endpoint group that sizing cannot mend:
+``u_input_stage.symbol_data[70]`` (and ``[61]``) to ``g_stream[3].g_lane[5].u_lane.x[10]``,
+``x[9]`` and ``x[11]``, 24 cells deep, all SLVT, launched behind the input stage's clock delay
+chain (seven ``delaybuf`` cells, 287.6 ps of launch clock at SS against 241 ps at the capture
+register) and captured behind the lane's rotation clock gate. The third round's skew step
+(``eco/eco_skew.tcl``) is meant for such endpoints, but a one-off STA script (not kept) on the
+first round's database and extraction showed that it would leave all three as they are: their
+launched paths have 380 to 490 ps of slack and their data and enable inputs 60 ps of hold and
+more, but their scan inputs, fed straight from the register before them in the chain, only 20.0
+to 22.6 ps at FF, under the step's 18 ps for the buffer plus its 5 ps floor.
+
+Commit 4972d9c changes the step in two ways:
+
+- a register's scan input whose hold would fall under the floor gets buffers of the same kind
+  in front of it (counted at 9 ps each at FF, the Liberty's least delay of the buffer less 2 ps
+  for the smaller load), so that the scan path is delayed with the clock;
+- the clock takes one to three buffers in a row, as many as the miss needs at 15 ps each at SS,
+  within the same bounds per buffer (launched paths: margin plus 30 ps at SS; data and enable
+  inputs: 5 ps of hold after 18 ps at FF).
+
+Trials of the changed step on the first round's database (a scratch flow variant, 4 threads,
+``ECO_SETUP_MARGIN`` 5 ps) chose 160 of the 200 endpoints under 5 ps (225 clock buffers, 161
+scan input buffers), and the one-off STA script read on the edited database, with the new nets
+unextracted:
+
+- ``x[10]``: setup -36.4 to +11.6 ps at SS (three clock buffers, 16 ps each); enable input hold
+  61.9 to 33.0 ps and scan input hold 22.6 to 60.5 ps at FF;
+- ``x[9]``: -27.5 to +19.8 ps; ``x[11]``: -13.6 to +18.6 ps;
+- the whole design: setup WNS -41.8 to -28.9 ps and TNS -2,126 to -533 ps at SS (the old step
+  with one buffer and scan input buffers: TNS -809 ps); hold WNS at FF 8.9 to 7.4 ps.
+
+The step's figures for the buffer at FF (18 ps counted, about 10 ps read) stay on the safe side.
+The change alters the third round's hash only, so the first two rounds' stamps stand.
+
+The changed step was also tried on the second round's routed database and extraction (the
+input of the third round), in the same scratch variant on 8 threads: 83 endpoints under 5 ps,
+75 registers chosen (79 clock buffers, 31 scan input buffers); ``x[10]`` takes three clock
+buffers and five scan input buffers (setup -33.8 ps, scan input hold 22.0 ps), ``x[9]`` and
+``x[11]`` two and three each. After the edits, with the new nets unextracted, setup reads
+-2.1 ps (TNS -2.1 ps) at SS against -33.8 ps (TNS -109.0 ps) before, and hold 14.0 ps at SS and
+8.6 ps at FF, unchanged. The eight registers left as they are (``distance[0]`` to ``distance[6]`` of
+four lanes, between -1.3 and +4.5 ps) launch paths with 14.6 to 32.6 ps of slack, less than the
+margin plus 30 ps. The round's repair, route
+and extraction, and the closing swaps, decide the round's real figures.
+
+State at this landing
+---------------------
+
+The call was stopped (by its process group) after the second round's stamp (18:39), since the
+third round it had begun runs the step of commit 17aacc8 and could not finish before the
+session's landing. The folder holds every stamp up to the second round. The same call at commit
+4972d9c or later in the same folder (``git pull`` in ``src`` first) resumes with the third round
+on the changed step; if the folder is lost, the call rebuilds everything (about 2 h 40 min to
+the route fix and 2 h 45 min for the first two rounds on this machine).

@@ -66,11 +66,16 @@ Done for release 1.1 so far:
   checks pass** with the same figures and recorded rows, the same layout picture (same md5),
   and every own check passes with the same figures.
 
-Open for release 1.1: the ECO on run full-7's database, its sign-off and own checks, the views
-and the release runs of both configurations. At this landing the call was in the ECO's rounds
-(run full-6 reached -41.8 ps after the first round and -30.0 ps after the second round's repair,
-on one input-stage-to-lane path; run eco-4 reached -5.6 ps after its second route); whether the
-third round and the closing swaps mend it is not yet known.
+- ECO skew step (commit 4972d9c): the third round's step now delays a stuck register's clock by
+  up to three buffers and buffers its scan input where that input's hold would fall under the
+  floor. The old step would have left the one stuck path's lane registers as they were (scan
+  input hold 20 to 23 ps); tried on run full-7's second-round database (new nets unextracted)
+  the changed step reads -2.1 ps against -33.8 ps before (doc/eco.rst, runs/full-7).
+
+Open for release 1.1: the ECO's third round and closing swaps on run full-7's database, its
+sign-off and own checks, the views and the release runs of both configurations. At this landing
+run full-7's ECO had finished its second round (-33.76 ps, TNS -109 ps by its extraction; run
+full-6 had not reached this point); the third round, with the changed skew step, has not run.
 signoff/pending is empty: no check is listed as open.
 
 ## Release 1.0
