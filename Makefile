@@ -47,7 +47,7 @@ PLACE_HASH := $(call hash,$(FLOORPLAN_HASH) $(NUM_CORES) $(CPR_LAYER_RC_BASE) $(
 REPAIR_HASH := $(call hash,$(PLACE_HASH) $(CPR_LAYER_RC_BASE) $(shell $(call config_until,CLOCK TREE) | sha256sum),flow/timing_report.tcl flow/layer_rc.tcl)
 CTS_HASH := $(call hash,$(REPAIR_HASH) $(shell $(call config_until,GLOBAL ROUTE) | sha256sum),flow/cts_pre.tcl flow/cts_post.tcl constraints/cpr_flow.sdc)
 GRT_HASH := $(call hash,$(CTS_HASH) $(shell $(call config_until,DETAILED ROUTE) | sha256sum),flow/global_route_post.tcl)
-ROUTE_HASH := $(call hash,$(GRT_HASH) $(shell $(call config_until,FINISH) | sha256sum),)
+ROUTE_HASH := $(call hash,$(GRT_HASH) $(shell $(call config_until,FINISH) | sha256sum),/dev/null)
 FINAL_HASH := $(call hash,$(ROUTE_HASH) $(shell cat flow/config.mk | sha256sum),flow/final_report_pre.tcl)
 FIX_HASH := $(call hash,$(FINAL_HASH),flow/route_edit.tcl flow/route_fix.tcl flow/route_fix_apply.tcl)
 

@@ -26,8 +26,13 @@ ECO_INPUTS := $(ECO_SET_RC) $(ECO_RCX_RULES) $(ECO_DONT_USE)
 ECO_ROUNDS ?= 3
 ECO_LATER_ROUNDS := $(wordlist 2,$(ECO_ROUNDS),1 2 3 4 5 6 7 8 9)
 
+# The kit update writes the ECO's inputs, so in a new build folder they do not exist yet when make
+# reads this file, and a hash over their content would name the stamp otherwise than in a later
+# call (run full-7). The kit update's own hash stands for them; inputs from elsewhere count by
+# their content.
+ECO_INPUTS_HASH := $(if $(filter $(KIT_DIR),$(ECO_KIT)),$(KIT_HASH),$(shell cat $(ECO_INPUTS) | sha256sum | cut -c1-16))
 # The rounds route on ECO_THREADS threads, and routing repeats only at one thread count.
-ECO_HASH_1 := $(call hash,$(FIX_HASH) $(ECO_THREADS) $(ECO_START) $(ECO_INPUTS),eco/eco.tcl eco/extract.tcl $(wildcard $(ECO_INPUTS)))
+ECO_HASH_1 := $(call hash,$(FIX_HASH) $(ECO_THREADS) $(ECO_START) $(ECO_INPUTS) $(ECO_INPUTS_HASH),eco/eco.tcl eco/extract.tcl)
 # From round ECO_SKEW_FROM_ROUND on, a round first delays the clock of endpoint registers that
 # the sizing of the round before could not bring to the margin (eco/eco_skew.tcl).
 ECO_SKEW_FROM_ROUND ?= 3
@@ -116,7 +121,7 @@ eco_count:
 # have no model. Its equivalence and gate-level checks take the frozen RTL synthesized again with
 # the banned cells barred.
 ECO_SYNTH_RESULTS = $(FLOW_WORK)/results/asap7/cpr/eco_synth
-ECO_SYNTH_HASH := $(call hash,$(SYNTH_HASH) $(ECO_DONT_USE),$(wildcard $(ECO_DONT_USE)))
+ECO_SYNTH_HASH := $(call hash,$(SYNTH_HASH) $(ECO_DONT_USE) $(ECO_INPUTS_HASH),/dev/null)
 
 .PHONY: eco_synth
 
