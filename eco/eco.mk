@@ -28,9 +28,10 @@ ECO_LATER_ROUNDS := $(wordlist 2,$(ECO_ROUNDS),1 2 3 4 5 6 7 8 9)
 
 # The kit update writes the ECO's inputs, so in a new build folder they do not exist yet when make
 # reads this file, and a hash over their content would name the stamp otherwise than in a later
-# call (run full-7). The kit update's own hash stands for them; inputs from elsewhere count by
-# their content.
-ECO_INPUTS_HASH := $(if $(filter $(KIT_DIR),$(ECO_KIT)),$(KIT_HASH),$(shell cat $(ECO_INPUTS) | sha256sum | cut -c1-16))
+# call (run full-7). The kit update's script and the installed views that it reads stand for
+# them (the kit stage's own stamp also counts its folder's absolute path, which this hash leaves
+# out); inputs from elsewhere count by their content.
+ECO_INPUTS_HASH := $(if $(filter $(KIT_DIR),$(ECO_KIT)),$(call hash,$(KIT_FLAVOURS),eco/kit_update.py $(KIT_INPUTS)),$(shell cat $(ECO_INPUTS) | sha256sum | cut -c1-16))
 # The rounds route on ECO_THREADS threads, and routing repeats only at one thread count.
 ECO_HASH_1 := $(call hash,$(FIX_HASH) $(ECO_THREADS) $(ECO_START) $(ECO_INPUTS) $(ECO_INPUTS_HASH),eco/eco.tcl eco/extract.tcl)
 # From round ECO_SKEW_FROM_ROUND on, a round first delays the clock of endpoint registers that
