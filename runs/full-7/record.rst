@@ -174,7 +174,21 @@ State at this landing
 
 The call was stopped (by its process group) after the second round's stamp (18:39), since the
 third round it had begun runs the step of commit 17aacc8 and could not finish before the
-session's landing. The folder holds every stamp up to the second round. The same call at commit
-4972d9c or later in the same folder (``git pull`` in ``src`` first) resumes with the third round
-on the changed step; if the folder is lost, the call rebuilds everything (about 2 h 40 min to
-the route fix and 2 h 45 min for the first two rounds on this machine).
+session's landing.
+
+After the pull, ``make -n eco`` in the run's folder wanted to redo the ECO from its first round.
+The first round's stamp name counted the content of the kit update's files
+(``$(wildcard $(ECO_INPUTS))``), and in this new build folder those files did not exist when the
+call read the makefiles, since the call itself wrote them (kit stamp 13:18, before the ECO). The
+ECO-synthesis stamp had the same fault. Commits after 4972d9c let the kit script and the
+installed views that it reads (without the kit folder's path) stand for those files, so that a
+new folder and a later call name the stamps alike: a clean clone at another path, without a
+build folder, computes the same first-round and ECO-synthesis hashes as the run's folder. The
+run's three stamps (``eco_synth``, ``eco_1``, ``eco_2``) were renamed by hand to the new names,
+since their inputs' content is unchanged (the kit stamp and the route fix's stamp are those of
+the call; ``eco/eco.tcl``, ``eco/eco_repair.tcl`` and ``eco/extract.tcl`` are unchanged since
+commit 17aacc8). ``make -n eco eco_synth`` then starts with the third round's skew step.
+
+The same call at the landed commit in the same folder (``git pull`` in ``src`` first) resumes
+with the third round on the changed step; if the folder is lost, the call rebuilds everything
+(about 2 h 35 min to the route fix and 2 h 45 min for the first two rounds on this machine).
