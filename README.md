@@ -72,6 +72,11 @@ Done for release 1.1 so far:
   input hold 20 to 23 ps); tried on run full-7's second-round database (new nets unextracted)
   the changed step reads -2.1 ps against -33.8 ps before (doc/eco.rst, runs/full-7).
 
+- ECO stage hashes: the first round's and the ECO synthesis's stamps counted the content of the
+  kit update's files, which a new build folder does not yet hold when make reads the makefiles,
+  so a resumed call would have redone the ECO from its first round; the kit script and its
+  installed inputs now stand for those files (runs/full-7).
+
 Open for release 1.1: the ECO's third round and closing swaps on run full-7's database, its
 sign-off and own checks, the views and the release runs of both configurations. At this landing
 run full-7's ECO had finished its second round (-33.76 ps, TNS -109 ps by its extraction; run
