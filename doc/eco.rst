@@ -49,6 +49,17 @@ sessions, each a stage of its own on the extraction of the database before it:
   (new nets unextracted), its enable input's hold from 61.9 to 33.0 ps and its scan input's from
   22.6 to 60.5 ps at FF.
 
+- ``eco/eco_clock_slew.tcl`` opens the closing step. It reads the last round's routed database
+  and extraction at TT with the functional SDC, as ``make check_layout`` does, walks the clock
+  tree from the port ``clk`` through buffers, inverters and clock gates, and gives the driver of
+  each tree input pin over the specification's 60 ps less ``ECO_CLOCK_SLEW_MARGIN`` (2 ps) the
+  same cell in SLVT; it fails if a pin stays over 60 ps. The rounds repair slew at SS only and
+  leave the tree as it is, and the kit update's raised capacitance took the one long tree net
+  of run full-7 from 57.9 ps (frozen design) to 61.0 ps after the third round at
+  ``clkbuf_leaf_21_clk/A``, 63 um of wire from its driver ``clkbuf_2_3_0_clk``. A trial on that
+  round's database swapped that driver to ``BUFx12f_ASAP7_75t_SL`` (59.0 ps), and with the
+  margin set to -5 ps, so that nothing was swapped, the step failed as it should. The swap
+  moves the subtree's clock earlier (3.5 ps at SS); the SS and FF timing that follows counts it.
 - ``eco/eco_vt.tcl`` closes on the last round's routed database and its extraction. It only
   swaps cells for the same cell in another threshold voltage, so footprints, pins and wires stay
   and no route follows: the driver of each pin over its slew limit takes SLVT, and cells on paths

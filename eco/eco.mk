@@ -42,10 +42,13 @@ define eco_round_hash
 ECO_HASH_$(1) := $$(call hash,$$(ECO_HASH_$(2)) $$(ECO_SETUP_MARGIN) $$(ECO_REPAIR_MINUTES),eco/eco_repair.tcl eco/extract.tcl $(if $(filter $(1),$(ECO_SKEW_ROUNDS)),eco/eco_skew.tcl))
 endef
 $(foreach k,$(ECO_LATER_ROUNDS),$(eval $(call eco_round_hash,$(k),$(word $(k),0 1 2 3 4 5 6 7 8))))
-# The closing step swaps threshold voltages only, on the last round's routed database.
+# The closing step swaps threshold voltages only, on the last round's routed database: first the
+# drivers of clock tree pins over the TT slew limit less ECO_CLOCK_SLEW_MARGIN (ps), then cells on
+# paths under ECO_VT_MARGIN (ps) at SS.
+ECO_CLOCK_SLEW_MARGIN ?= 2
 ECO_VT_MARGIN ?= 2
 ECO_SLVT_PERCENT ?= 27.5
-ECO_HASH := $(call hash,$(ECO_HASH_$(ECO_ROUNDS)) $(ECO_VT_MARGIN) $(ECO_SLVT_PERCENT),eco/eco_vt.tcl eco/extract.tcl eco/count_changes.py)
+ECO_HASH := $(call hash,$(ECO_HASH_$(ECO_ROUNDS)) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_VT_MARGIN) $(ECO_SLVT_PERCENT),eco/eco_clock_slew.tcl eco/eco_vt.tcl eco/extract.tcl eco/count_changes.py)
 
 ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \
 	NUM_CORES=$(ECO_THREADS) \
@@ -56,6 +59,7 @@ ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \
 	ECO_THREADS=$(ECO_THREADS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_REPAIR_MINUTES=$(ECO_REPAIR_MINUTES) \
+	ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
 	ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
 	ECO_SLVT_PERCENT=$(ECO_SLVT_PERCENT)
 
@@ -63,6 +67,7 @@ ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \
 eco_extract = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/extract.tcl) ECO_STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_extract
 eco_round = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
 eco_repair = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
+eco_clock_slew = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_clock_slew.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
 eco_vt = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_vt.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
 eco_skew = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_skew.tcl) ECO_STAGE=$(1) ECO_OUTPUT=$(2) RUN_LOG_NAME_STEM=$(2)
 eco_count = openroad -no_init -no_splash -exit -python eco/count_changes.py \
@@ -99,11 +104,17 @@ $(if $(filter $(1),$(ECO_SKEW_ROUNDS)),	$$(call eco_skew,6_eco_$(2),6_eco_$(1)_s
 endef
 $(foreach k,$(ECO_LATER_ROUNDS),$(eval $(call eco_round_rule,$(k),$(word $(k),0 1 2 3 4 5 6 7 8))))
 
-# The closing step (eco/eco_vt.tcl) swaps threshold voltages on the last round's routed database,
-# and its result is the ECO's 6_1_fill, from which the flow writes its report and GDS.
+# The closing step (eco/eco_clock_slew.tcl at TT, then eco/eco_vt.tcl at SS and FF) swaps
+# threshold voltages on the last round's routed database, and its result is the ECO's 6_1_fill,
+# from which the flow writes its report and GDS. The swaps keep every wire, so the last round's
+# constraints and extraction stand for the database between the two sessions.
 $(STAMPS)/$(ECO_VARIANT)-$(ECO_HASH): | $(STAMPS)/$(ECO_VARIANT)_$(ECO_ROUNDS)-$(ECO_HASH_$(ECO_ROUNDS))
-	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_RESULTS)/6_eco_count.txt $(ECO_RESULTS)/6_eco_vt.* $(STAMPS)/$(ECO_VARIANT)-*
-	$(call eco_vt,6_eco_$(ECO_ROUNDS),6_eco_vt)
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_RESULTS)/6_eco_count.txt $(ECO_RESULTS)/6_eco_vt.* \
+		$(ECO_RESULTS)/6_eco_clock.* $(STAMPS)/$(ECO_VARIANT)-*
+	$(call eco_clock_slew,6_eco_$(ECO_ROUNDS),6_eco_clock)
+	cp $(ECO_RESULTS)/6_eco_$(ECO_ROUNDS).sdc $(ECO_RESULTS)/6_eco_clock.sdc
+	cp $(ECO_RESULTS)/6_eco_$(ECO_ROUNDS).spef $(ECO_RESULTS)/6_eco_clock.spef
+	$(call eco_vt,6_eco_clock,6_eco_vt)
 	$(call eco_extract,6_eco_vt)
 	for suffix in odb sdc spef timing; do \
 		cp $(ECO_RESULTS)/6_eco_vt.$$suffix $(ECO_RESULTS)/6_1_fill.$$suffix || exit 1; \
