@@ -19,14 +19,15 @@ cpr-eco,bench_cycles,3065
 cpr-eco,bench_steady_end_ns,2857.34
 cpr-eco,bench_steady_start_ns,49.393
 cpr-eco,bench_symbols_per_cycle,4
-cpr-eco,cell_area_um2,6726.85
+cpr-eco,cell_area_um2,6753.63
 cpr-eco,core_area_um2,15790.1
 cpr-eco,die_area_um2,16462
 cpr-eco,excepted_endpoints,32
 cpr-eco,exceptions,4
-cpr-eco,hold_slack_ns,0.002675
+cpr-eco,hold_slack_ns,0.008883
 cpr-eco,period_ns,0.941176
-cpr-eco,setup_slack_ns,0.00079
+cpr-eco,power_mw,90.0605
+cpr-eco,setup_slack_ns,0.000514
 cpr-eco,synth_cells,51691
 cpr-eco,timed_endpoints,20770
-cpr-eco,wire_length_um,235203
+cpr-eco,wire_length_um,234763
