@@ -134,7 +134,7 @@ How many changes count
 - any other instance counts as changed if its master, place, orientation or connections differ,
   or if it is removed, and as added if it is new;
 - the share is the changed and added instances over the frozen database's instances without
-  fill and taps (54,726 in run full-4), and must be at most 5%;
+  fill and taps (54,936 in run full-7, 54,726 in run full-4), and must be at most 5%;
 - no instance may use a banned master, and the macros' names, masters, places and orientations,
   the outline and the pins must equal the frozen database's.
 
@@ -143,13 +143,14 @@ It fails on any of these and when it cannot read a database or the list of banne
 Figures
 -------
 
-Setup at SS, hold at SS and FF, with the 5% derates and the uncertainties of the limits. The
-first column is the recorded sign-off of run full-4 on the original kit. The second is
+Setup at SS, hold at SS and FF, with the 5% derates and the uncertainties of the limits, for
+release 1.1 (run full-7, runs/full-7). The first column is the recorded sign-off of run full-7's
+frozen database on the original kit, worst of the func and shift modes. The second is
 ``eco/extract.tcl`` on the same database at the raised capacitance, before any change (func
-mode). The third is the ECO database of run eco-4 (runs/eco-4), taken by ``make eco`` on run
-full-4's database: its recorded sign-off at the raised capacitance, worst of the func and shift
-modes. The sign-off's setup (+0.79 ps) equals the closing step's extraction (+0.79 ps), as it did
-in runs eco-3 (+0.412 and +0.41 ps) and on run eco-3's second round (-9.234 and -9.23 ps).
+mode). The third is run full-7's ECO database: its recorded sign-off at the raised capacitance,
+worst of the func and shift modes. The sign-off's setup (+0.514 ps) equals the closing step's
+extraction (+0.51 ps), as it did in run eco-4 (+0.79 and +0.79 ps), in run eco-3 (+0.412 and
++0.41 ps) and on run eco-3's second round (-9.234 and -9.23 ps).
 
 .. list-table::
    :header-rows: 1
@@ -159,56 +160,59 @@ in runs eco-3 (+0.412 and +0.41 ps) and on run eco-3's second round (-9.234 and 
      - Frozen, raised capacitance
      - After the ECO
    * - Setup WNS at SS (ps)
-     - +25.7
+     - +18.1
      - +5.3
-     - +0.8 (+0.79)
+     - +0.5 (+0.514)
    * - Setup TNS at SS (ps)
      - 0
      - 0
      - 0
    * - Hold WNS at SS / FF (ps)
-     - +3.2 / +6.2 (the SS figure in the shift mode)
-     - +8.0 / +6.9 (func)
-     - +14.2 / +2.7 (the SS figure in the shift mode; func +29.0 at SS)
-   * - Slew misses at SS
-     - 0
-     - 6
-     - 0
+     - +12.7 / +6.9 (the SS figure in the shift mode; func +26.8 at SS)
+     - +9.9 / +5.8 (func)
+     - +23.2 / +8.9 (the SS figure in the shift mode; func +23.8 at SS)
+   * - TT clock slew at the worst tree pin (ps, limit 60)
+     - 57.9
+     - not measured (61.0 after the third round)
+     - 59.0
    * - Banned instances
-     - 12,921
-     - 12,921
+     - 12,917
+     - 12,917
      - 0
    * - Instances replaced (swapped / split)
      -
      -
-     - 11,785 / 1,136
+     - 11,781 / 1,136
    * - Resized, added, moved, reconnected, removed
      -
      -
-     - 227 resized, 52 added, 0 moved, 67 reconnected, 0 removed
+     - 244 resized, 140 added, 0 moved, 120 reconnected, 0 removed
    * - Share against the 5%
      -
      -
-     - 346 of 54,726 (0.63%)
+     - 504 of 54,936 (0.92%)
 
-By the stages' own extraction, setup went from +5.3 ps at the start to -49.3 ps after the first
-round, -5.6 ps after the second, -2.4 ps after the third and +0.8 ps after the closing step;
-each route of every signal net moved it by a few ps either way, and the closing step, which
-changes no wire, is the one whose figure the sign-off repeats. Of the 52 added cells, 23 come
-from the first round (18 hold buffers, 3 slew buffers, 2 load-splitting buffers) and 29 are the
-third round's clock delay buffers; the resized cells are the repair rounds' and the closing
-step's changes of master.
+By the stages' own extraction, setup went from +5.3 ps at the start to -41.8 ps after the first
+round, -33.8 ps after the second, -8.5 ps after the third and +0.51 ps after the closing step.
+The second round's repair could not mend one group of lane registers behind the input stage's
+clock delay chain; the third round's skew step, as changed at commit 4972d9c, delayed the clock
+of 75 registers (79 clock buffers) and buffered 31 scan inputs, and its route then took back
+about 7 ps. Of the 140 added cells, 110 are those delay buffers. The closing step swapped one
+clock tree driver for the TT clock slew (61.0 to 59.0 ps at ``clkbuf_leaf_21_clk/A``) and three
+cells for setup.
 
-The ECO database of run eco-4 meets the kit update's terms in its recorded sign-off: no banned
-instance, outline, pins and macros unchanged, setup, hold, slew and capacitance met at the raised
-capacitance, routing, DRC, LVS, equivalence and gate-level simulation passing, and the clock
-tree at most 53.7 ps at TT (the fault ``eco_clock_weak`` now fails on its fault and passes
-clean). Open are the power and ir checks, which `signoff` 1.6d cannot run on the
-specification's memory power (signoff/pending); the project's ``make ir_budget`` reads 1.39% on
-VDD and 1.32% on VSS. Hold at FF is met with little to spare (+2.7 ps), on a scan path between
-chain neighbours: the first round routes every signal net again after its hold repair, and that
-net's wire delay fell from 6.1 to 2.6 ps (+8.0 ps of hold before the ECO, +3.0 ps after the
-first round, traced in runs/full-5).
+The ECO database of run full-7 meets the kit update's terms in its recorded sign-off, **SIGNOFF
+PASS with 29 checks**: no banned instance, outline, pins and macros unchanged, setup, hold,
+slew and capacitance met at the raised capacitance, routing, DRC, LVS, equivalence and
+gate-level simulation passing, power (90.06 mW) and static drop (VDD 1.42%, VSS 1.27% with the
+memories at their Liberty power; estimates), and the three ECO faults. Every own check on it
+passes; the project's ``make ir_budget`` reads 1.31% on VDD and 1.20% on VSS with the memories
+at their 1.5 mW budget.
+
+Release 1.0 (run eco-4 on run full-4's database, repeated by run full-5, on the earlier grid)
+ended at +0.79 ps of setup and +2.7 ps of hold at FF, with 346 of 54,726 instances (0.63%)
+changed beyond the replacements; its power and ir checks were open on a misstated limit
+(runs/eco-4, runs/full-5, runs/grid-1).
 
 Run full-5, one ``make signoff`` from a clean checkout, rebuilt the frozen database (equal to
 run full-4's) and took the same ECO on it: every stage's extraction, the change count, the

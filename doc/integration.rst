@@ -6,10 +6,9 @@ ASAP7 (core 102.6 x 153.9 um). Its signals are routed on M1 to M7 and its supply
 up to M9, where the supply pins are. The chip routes the ports at the four edges, connects
 VDD and VSS on M9, and may cross the block on M7 inside six reserved stripes. Everything here
 is taken from the Geretsried-CPR interface and specification documents and from the routed
-database of run eco-4, the kit-update ECO on the frozen database of run full-4. Run full-5, one
-``make signoff`` from a clean checkout, rebuilt the same ECO database: its sign-off, layout and
-view figures equal run eco-4's. Positions follow the floorplan, which is fixed. The timing
-figures come from those runs and will change with a new database.
+database of run full-7 (release 1.1), the kit-update ECO on that run's frozen database, both
+built by one ``make signoff`` from a clean checkout and signed off. Positions follow the
+floorplan, which is fixed. The timing figures come from those runs and will change with a new database.
 
 Outline and pins
 ----------------
@@ -150,16 +149,22 @@ y = 1.611 to 155.529 um. The chip must connect to every strap of both nets.
 Both rails reach both edges. The M9 straps, and so the supply pins, are the same on both grids
 below. The chip's drop comes on top of the block's.
 
+- Grid of release 1.1 (from commit 283781d: M7 pairs in every gap, two in each wide gap; M8
+  pairs at 8.1 um), run full-7: with the memories at the stand-in Liberty's power (5.85 mW each),
+  the sign-off's drop is 1.42% on VDD and 1.27% on VSS on the ECO database (1.42% and 1.28% on
+  the frozen one); with the memories at their 1.5 mW budget, the project's own check reads 1.31%
+  and 1.20% (1.31% and 1.21% frozen). The limit is 2.5% on each rail. The worst VDD point is at
+  ``clkbuf_memory_4`` (62.86, 71.01 um), the worst VSS point at
+  ``clkbuf_3_0__f_g_stream[2].u_derotate.product_clk`` (87.16, 51.84 um). The block draws
+  90.06 mW at TT on the workload after the ECO (86.84 mW frozen), 58.55 mW of it in the ten
+  memories at their Liberty power.
 - Grid of release 1.0 (the hand-off views of run full-5): with the memories at their 1.5 mW
   budget, the block's own static drop was 1.39% on VDD and 1.32% on VSS after the ECO (runs eco-4
-  and full-5, the project's own check). With the memories at the stand-in Liberty's power
-  (5.85 mW each), the sign-off's drop on that ECO database is 2.75% on VDD, over the 2.5% limit,
-  and 2.14% on VSS (record of run grid-1).
-- Grid from commit 283781d (M7 pairs in every gap, two in each wide gap; M8 pairs at 8.1 um):
-  on the first frozen database of run full-6, which is not released, the sign-off's drop at the
-  Liberty power was 1.42% on VDD and 1.28% on VSS, and the own check at the budget 1.31% and
-  1.21%. No ECO database on this grid is signed off yet. All these figures rest on the memory's
-  stand-in model and are estimates.
+  and full-5, the project's own check). With the memories at the stand-in Liberty's power, the
+  sign-off's drop on that ECO database is 2.75% on VDD, over the 2.5% limit, and 2.14% on VSS
+  (record of run grid-1).
+
+All power and drop figures rest on the memory's stand-in model and are estimates.
 
 M7 reservation
 --------------
@@ -192,8 +197,8 @@ strap of the block enters them. The block's M7 straps run in pairs outside the s
 pairs in each of the five gaps between stripes and in the partial gaps at the west and east
 edges of the core, each pair centred in its half of the gap (from commit 283781d; before it, one
 pair in the middle of each gap between stripes). Every track inside the stripes is free, with the
-spacing to the block's own M7 shapes counted (layout check of run eco-4, on the earlier grid:
-1,409 of 1,603 M7 tracks free over the block).
+spacing to the block's own M7 shapes counted (layout check of run full-7's ECO database:
+1,263 of 1,603 M7 tracks free over the block, 90 in each stripe).
 
 In the abstract, M7 is obstructed everywhere except the stripes. The M7 obstructions end
 0.016 um outside each stripe and carry a design rule width of 0.032 um, so that a chip wire of
@@ -229,7 +234,7 @@ its own constraint file.
      - ``cpr_shift.sdc``
 
 Port delays count from the mean clock arrival at the block's registers, not from the clock port.
-The mean arrival was 284.9 ps at SS, 210.2 ps at TT and 169.5 ps at FF in run eco-4. The budgets below thus
+The mean arrival was 262.6 ps at SS, 194.3 ps at TT and 156.9 ps at FF in run full-7 (ECO database). The budgets below thus
 assume outside registers clocked at that mean, and the chip's clock tree must balance its sinks
 against the block's insertion delay, which the timing models hold.
 
@@ -330,18 +335,18 @@ applies its own. The cell area in the models is the die area.
 The block's constraint files place the port budgets through the sign-off's helper, which
 measures the mean clock arrival in the routed block and is not available to integration. The
 copies in the views name the register whose clock arrival is nearest that mean at SS, TT and FF
-at once (``status_pipe[7][0]$_DFF_P_/CLK`` in run eco-4) as the
+at once (``delay_address_t7[0]$_DFF_P_/CLK`` in run full-7) as the
 reference pin of every port delay. The sign-off chooses at each corner alone, so it may take a
 neighbouring register. The copies read with the netlist or the database of the same run only.
 
-Latest clock insertion of the models (``clk`` to the register clock pins) in run eco-4 is
-305.2 ps at SS, 226.8 ps at TT and 187.8 ps at FF.
+Latest clock insertion of the models (``clk`` to the register clock pins) in run full-7 is
+299.8 ps at SS, 226.0 ps at TT and 183.8 ps at FF.
 
-Hold inside the block is met with little to spare, on top of the 8 ps of hold uncertainty: the
-worst hold slack of the ECO database is +2.7 ps at FF in the func mode, on a scan path between
-chain neighbours under different clock gates (``distance[12]`` of stream 2, lane 3, to the
-``SI`` pin of ``u_ls_mapper.g_shadow[3].coefficient[10]``, runs/full-5), and the frozen
-database's is +3.2 ps in the shift mode at SS, from the port ``scan_in[13]``. The models hold
+Hold inside the block is met on top of the 8 ps of hold uncertainty: the worst hold slack of
+the ECO database is +8.9 ps at FF in both modes, from ``distance[13]`` of stream 0, lane 3, to
+the ``wdata_in[61]`` pin of the first history memory of stream 0 (run full-7), and the frozen
+database's is +6.9 ps at FF, in the shift mode from the port ``scan_in[6]`` and in the func mode
+from ``g_stream[0].g_lane[3].u_lane.y[6]``. The models hold
 no internal path, so a chip-level check of these margins needs flat timing with the block's
 netlist and SPEF; the block's own sign-off has not been repeated inside a chip.
 

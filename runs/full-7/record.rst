@@ -1,5 +1,3 @@
-.. note:: This run is not finished: its ECO sign-off, own checks, views and release runs follow (see the last section).
-
 Run full-7: run full-6's call again on a new machine
 ====================================================
 
@@ -337,3 +335,21 @@ The ECO layout picture (flow/layout_image.tcl on the ECO's ``6_final.odb``) is
 ``cpr_eco.png`` beside this record.
 
 .. image:: cpr_eco.png
+
+Release runs (commit ad54c14)
+-----------------------------
+
+Commit ad54c14 holds the ECO's recorded figures in runs/signoff.csv. In the run's folder, at
+that commit, with the locked limits present so that the lock check ran, both configurations
+were run with ``--release`` side by side (seven jobs each), from 22:11 to 22:38:
+
+- ``signoff run signoff/cpr.toml --release --out build/signoff/release_full``: **SIGNOFF PASS
+  cpr: 30 passed** (not applicable: frozen, antenna, rebuilt, levels); lock and record (18 of 18
+  figures within 2% of runs/signoff.csv) pass, and every figure equals the call's frozen
+  sign-off (setup +18.097 ps, hold +6.858 ps, power 86.837 mW, ir VDD 1.4159%, VSS 1.2794%).
+- ``signoff run signoff/cpr_eco.toml --release --out build/signoff/release_eco``: **SIGNOFF
+  PASS cpr-eco: 31 passed** (not applicable: antenna, rebuilt, levels); lock and record (18 of
+  18) pass, and every figure equals the call's ECO sign-off (setup +0.514 ps, hold +8.883 ps,
+  power 90.06 mW, ir VDD 1.4223%, VSS 1.2733%).
+
+The check lines of both are in ``release_excerpt.txt`` beside this record. This is release 1.1.

@@ -19,69 +19,87 @@ the frozen routed database.
 - Design review: [doc/design_review.rst](doc/design_review.rst)
 - Runs: [runs/](runs/)
 
-![Routed layout of the ECO database, run full-5 (the same picture as run eco-4)](runs/eco-4/cpr_eco.png)
+![Routed layout of the ECO database of release 1.1, run full-7](runs/full-7/cpr_eco.png)
 
-The frozen design's layout (runs full-4 and full-5, the same picture) is
-[runs/full-4/cpr_final.png](runs/full-4/cpr_final.png). The frozen design on the new grid, signed
-off (run full-6, commit 9d06a30), is [runs/full-6/cpr_final.png](runs/full-6/cpr_final.png).
+The frozen design's layout on the grid of release 1.1 (runs full-6 and full-7, the same picture)
+is [runs/full-6/cpr_final.png](runs/full-6/cpr_final.png); release 1.0's (runs full-4 and
+full-5) is [runs/full-4/cpr_final.png](runs/full-4/cpr_final.png).
 
-## Release 1.1 (in progress, not released)
+## Release 1.1
+
+Release 1.1 is the frozen design and the kit-update ECO of run full-7
+([runs/full-7](runs/full-7/record.rst)): one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout into an empty build folder, started at commit 17aacc8 and resumed in the same folder at
+commits f375e07 (the ECO's third round) and 56b391e (the ECO's closing step), which changed only
+the ECO's third round and closing step. The call's last part exited 0. Both configurations are
+signed off:
+
+| Release run | Configuration | Database | Commit | Result |
+|---|---|---|---|---|
+| frozen design | [signoff/cpr.toml](signoff/cpr.toml) | run full-7 | ad54c14 | **SIGNOFF PASS**: 30 checks pass (lock and record among them) |
+| ECO | [signoff/cpr_eco.toml](signoff/cpr_eco.toml) | run full-7 | ad54c14 | **SIGNOFF PASS**: 31 checks pass (lock and record among them) |
+
+The release runs (`signoff run signoff/cpr.toml --release` and `signoff run
+signoff/cpr_eco.toml --release`, signoff 1.6d) read the databases of the call and gave its
+figures; their check lines are in
+[runs/full-7/release_excerpt.txt](runs/full-7/release_excerpt.txt).
+
+- Frozen design: **SIGNOFF PASS, 28 checks** in the call: setup +18.1 ps, hold +6.9 ps (shift
+  and func at FF), power 86.84 mW at TT on the workload, static drop VDD 1.42% and VSS 1.28%.
+- ECO: **SIGNOFF PASS, 29 checks** in the call: setup +0.51 ps, hold +8.9 ps (func at FF),
+  power 90.06 mW, static drop VDD 1.42% and VSS 1.27%; no banned cell, 504 of 54,936 instances
+  (0.92%) changed or added beyond the replacements.
+- Every own check passes on both databases (`make own_checks`, `make own_checks_eco`), and the
+  hand-off views of the ECO database pass `make views_check`.
+
+Both drop figures, and both power figures, are estimates: they rest on the memory's stand-in
+model, as the sign-off notes. The sign-off's drop counts each memory at the stand-in Liberty's
+power (about 5.85 mW at the workload); the project's `make ir_budget` counts it at the
+specification's 1.5 mW budget and reads VDD 1.31% and VSS 1.21% (frozen), 1.31% and 1.20% (ECO).
+The limit is 2.5% on each rail.
 
 Release 1.0's two open rows, power and ir, came from a misstated limit: the specification's
 negative added memory power (`[power] macro_mw`), meant to bring each memory to its 1.5 mW
 budget. `signoff` takes only an added power above zero, as its documentation of the power check
-states, so its refusal was correct and was wrongly listed as a fault of the command. The limit
-is corrected, and the sign-off now counts each memory at the stand-in Liberty's power, about
-5.85 mW at the workload. On release 1.0's grid the static drop on VDD is then over the limit:
-2.74% frozen and 2.75% after the ECO, against 2.5% ([runs/grid-1](runs/grid-1/record.rst)).
-
-Done for release 1.1 so far:
+states, so its refusal was correct and was wrongly listed as a fault of the command. With the
+limit corrected, release 1.0's grid read 2.74% (frozen) and 2.75% (ECO) on VDD, over the limit
+([runs/grid-1](runs/grid-1/record.rst)). What changed for release 1.1:
 
 - Grid (commit 283781d): M7 pairs in every free gap between the reserved stripes, two in each
   wide gap, the core's edge gaps included (the east gap had no VDD strap, so the east memories
   and the output stage were fed over up to 16 um of M6); M8 pairs at half the pitch. Laid on run
   full-5's databases by `make grid_trial`: VDD 2.73% to 1.24%, VSS 2.09% to 1.08% at the Liberty
   power (run grid-1, three changes recorded).
-- Route edit by query (commits ea4dd54, 9993c6f): flow/route_edit.tcl finds the access vias at the
-  end of `A2O1A1Ixp33` C inputs itself and fails when a marker remains; on run full-5's database it
-  repeats that run's edit, and on run full-6's first route it moved the one via found there
-  (the rerun's route has none).
-- Run full-6 ([runs/full-6](runs/full-6/record.rst)), one `make signoff SIGNOFF_FLAGS=--record`
-  from a clean checkout on the new grid, not finished. Its first frozen database (commit 9993c6f)
-  failed only the faults check (the clean design failed the own check of clock slew at TT at a
-  status clock root that the tree stage left whole because of a dummy load, and a scan fault gave
-  another failure line); both are changed at commit fa8679a, and the call ran again from the tree
-  stage.
-- Frozen design of run full-6 (the call resumed at commit 9d06a30): **SIGNOFF PASS, 28 checks
-  pass**, among them setup +18.1 ps, hold +6.9 ps, power 86.84 mW and ir (VDD 1.42%, VSS 1.28%,
-  memories at their Liberty power; the two figures are estimates, as the sign-off marks them).
-  Every own check on it passes (scan shift, reset, layout with 57.9 ps of clock slew at TT,
-  `make ir_budget` 1.31% and 1.21%). The layout picture is
-  [runs/full-6/cpr_final.png](runs/full-6/cpr_final.png).
+- Route edit by query (commits ea4dd54, 9993c6f): flow/route_edit.tcl finds the access vias at
+  the end of `A2O1A1Ixp33` C inputs itself and fails when a marker remains (none in run full-7's
+  route).
+- Tree stage (commit fa8679a, run full-6): the tree stage counted a dummy load of the tree
+  builder as another sink and so left a status clock root whole; the dummy loads now go into the
+  groups with the leaf buffers, and the frozen design's TT clock slew passes.
+- ECO skew step (commit 4972d9c): the third round delays a stuck register's clock by up to three
+  buffers and buffers its scan input where that input's hold would fall under the floor. In run
+  full-7 the third round took the ECO from -33.8 ps (TNS -109 ps) to -8.5 ps (TNS -12.4 ps).
+- ECO closing step (commit 56b391e): the driver of a clock tree pin over the TT slew limit less
+  2 ps takes SLVT before the threshold-voltage swaps. The kit update's raised capacitance had
+  taken the one long tree net from 57.9 ps to 61.0 ps, which failed `make check_layout` on the
+  ECO database; the swap gives 59.0 ps (doc/eco.rst).
+- ECO stage hashes: a resumed call names the ECO's stamps as a new call does (runs/full-7).
 
-- Run full-7 ([runs/full-7](runs/full-7/record.rst)): run full-6's build folder was lost with
-  its machine during the ECO, so the same `make signoff SIGNOFF_FLAGS=--record` was started
-  again from a clean checkout (commit 17aacc8) into an empty build folder. Its frozen part
-  repeats run full-6's exactly: the same stage figures, the same route fix, **SIGNOFF PASS, 28
-  checks pass** with the same figures and recorded rows, the same layout picture (same md5),
-  and every own check passes with the same figures.
+Hold is at least where release 1.0 left it: +6.9 ps frozen (release 1.0: +3.2 ps) and +8.9 ps
+after the ECO (+2.7 ps). The ECO's setup margin is +0.51 ps (release 1.0: +0.79 ps), and its TT
+clock slew passes by 1.0 ps: see Open items.
 
-- ECO skew step (commit 4972d9c): the third round's step now delays a stuck register's clock by
-  up to three buffers and buffers its scan input where that input's hold would fall under the
-  floor. The old step would have left the one stuck path's lane registers as they were (scan
-  input hold 20 to 23 ps); tried on run full-7's second-round database (new nets unextracted)
-  the changed step reads -2.1 ps against -33.8 ps before (doc/eco.rst, runs/full-7).
+### Open items
 
-- ECO stage hashes: the first round's and the ECO synthesis's stamps counted the content of the
-  kit update's files, which a new build folder does not yet hold when make reads the makefiles,
-  so a resumed call would have redone the ECO from its first round; the kit script and its
-  installed inputs now stand for those files (runs/full-7).
-
-Open for release 1.1: the ECO's third round and closing swaps on run full-7's database, its
-sign-off and own checks, the views and the release runs of both configurations. At this landing
-run full-7's ECO had finished its second round (-33.76 ps, TNS -109 ps by its extraction; run
-full-6 had not reached this point); the third round, with the changed skew step, has not run.
-signoff/pending is empty: no check is listed as open.
+- The ECO database's TT clock slew is 59.0 ps against 60 at `clkbuf_leaf_21_clk/A`, at the end
+  of 63 um of the frozen tree's wire; the ECO can only swap that net's driver, so a wider margin
+  needs a change in the frozen design's tree stage.
+- The route edit patches a bridge on M2 on a fixed side (east); it finds the vias by query but
+  does not choose the side. It found nothing to patch in run full-7's route (one via in run
+  full-6's first route).
+- `make ir_budget` has no `[[fault]]` entry; its failing runs are recorded in
+  [runs/ir-budget.rst](runs/ir-budget.rst).
+- signoff/pending is empty: no check is listed as open.
 
 ## Release 1.0
 
@@ -155,43 +173,45 @@ the frozen database in three rounds and a closing step ([doc/eco.rst](doc/eco.rs
 round swaps the banned cells to the next drive, splits the three cells without one, repairs at
 the raised capacitance and routes every signal net again; the second and third repair on the
 round before's own extraction, keeping only changes that lower the total negative slack, and
-route again on the guides; the third first delays the clock of endpoint registers by a buffer
-where they have slack to give (29 in run eco-4); the closing step swaps threshold voltages only,
-so its timing is the sign-off's. By the stages' extraction at SS, run eco-4 went from +5.3 ps
-(frozen database at the raised capacitance) to -49.3 ps (first round), -5.6 ps (second),
--2.4 ps (third) and +0.8 ps (closing step), with no banned cell and 0.63% of the instances
-changed beyond the replacements. Run eco-4 ran all its stages in one `make eco` at commit
-6c73ed7 in run full-4's build folder. Run full-5's `make signoff` from a clean checkout ran the
-same stages as the ECO part of its call and gave the same figures at every stage.
+route again on the guides; the third first delays the clock of stuck endpoint registers by one
+to three buffers, with their scan inputs buffered where hold needs it (75 registers in run
+full-7); the closing step swaps threshold voltages only, first for the TT clock slew and then
+for setup, so its timing is the sign-off's. By the stages' extraction at SS, run full-7 went
+from +5.3 ps (frozen database at the raised capacitance) to -41.8 ps (first round), -33.8 ps
+(second), -8.5 ps (third) and +0.51 ps (closing step), with no banned cell and 0.92% of the
+instances changed beyond the replacements. Release 1.0's ECO (runs eco-4 and full-5, on the
+earlier grid) went from +5.3 ps to -49.3, -5.6, -2.4 and +0.8 ps.
 
 ## Targets and results
 
-Both columns come from run full-5, one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout (commits f42252e and 9a784fc, RTL 328dd0b): its recorded sign-offs of both
-configurations and its own checks of both databases. The release runs at commit 5effbf9 on the
-same databases gave the same figures (all 79 and 84 of them, but the simulator's run time). The
-frozen database equals run full-4's, and every ECO figure equals run eco-4's. Slack is at
-SS with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
+Both columns come from run full-7, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout (commits 17aacc8, f375e07 and 56b391e, RTL 328dd0b): its recorded sign-offs of both
+configurations and its own checks of both databases. Slack is at SS with 5% OCV and 28 ps of
+setup and 8 ps of hold uncertainty. Power and drop are estimates (the memory's stand-in model).
 
-| Target | Frozen design (full-5) | ECO (full-5) | Source |
+| Target | Frozen design (full-7) | ECO (full-7) | Source |
 |---|---|---|---|
-| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +25.7 ps | +0.79 ps, TNS 0 | sign-off slack |
-| Hold at SS and FF | +3.2 ps | +2.7 ps (worst of SS and FF, func at FF; +14.2 ps at SS in the shift mode) | sign-off slack |
-| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; port registers within 26.4 ps of the mean at SS (47.1 ps allowed) | met; port registers within 26.7 ps of the mean at SS (47.1 ps allowed) | sign-off clocks, make check_layout |
-| Clock slew at most 60 ps at TT, every pin of the tree | met: 52.4 ps at the worst tree pin, 41.5 ps at register and macro clock pins (65.9 and 49.8 ps at SS) | met: 53.7 ps at the worst tree pin, 42.6 ps at register and macro clock pins (68.1 and 49.8 ps at SS) | sign-off clocks, make check_layout |
-| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6; 53,900 after routing, 6,228 um2 | 55,088 logic cells after the ECO, 6,727 um2 | sign-off size |
+| 1.0625 GHz (941.176 ps), setup at SS, func and shift | +18.1 ps | +0.51 ps, TNS 0 | sign-off slack |
+| Hold at SS and FF | +6.9 ps (shift and func at FF) | +8.9 ps (func at FF; +23.2 ps at SS in the shift mode) | sign-off slack |
+| Port budgets (376 ps in, 423 and 518 ps out), port registers near the mean arrival | met; port registers within 28.8 ps of the mean at SS (47.1 ps allowed) | met; within 32.7 ps at SS (47.1 ps allowed) | sign-off clocks, make check_layout |
+| Clock slew at most 60 ps at TT, every pin of the tree | met: 57.9 ps at the worst tree pin, 43.5 ps at register and macro clock pins (65.5 and 48.8 ps at SS) | met: 59.0 ps at the worst tree pin, 45.7 ps at register and macro clock pins (64.9 and 49.5 ps at SS) | sign-off clocks, make check_layout |
+| About 48,000 cells | 50,468 at synthesis (48,197 without buffers and ties), NUM_PHASES = 6; 54,110 logic cells after routing, 6,247 um2 | 55,386 logic cells after the ECO, 6,754 um2 | sign-off size, make check_layout |
 | Four symbols per cycle | 4.0 in the workload run | same RTL | sign-off bench |
 | SLVT at most 28% of cells | 27.0% | 27.0% | make check_layout |
-| Starting utilization 51%, outline 2:3, die at most 16,470 um2 | 0.512, core 102.6 x 153.9 um, die 16,462 um2 (final 0.543 with macros) | unchanged (final 0.574 with macros) | make check_layout, sign-off goals |
-| One third of M7 free for the chip | 1,463 of 1,603 tracks free, all of the six stripes | 1,409 of 1,603 free, all of the six stripes | make check_layout |
+| Starting utilization 51%, outline 2:3, die at most 16,470 um2 | 0.512, core 102.6 x 153.9 um, die 16,462 um2 (final 0.544 with macros) | unchanged (final 0.576 with macros) | make check_layout, sign-off goals |
+| One third of M7 free for the chip | 1,298 of 1,603 tracks free, all of the six stripes | 1,263 of 1,603 free, all of the six stripes | make check_layout |
 | Signals on M1 to M7, supply on M8 and M9 | met | met | sign-off routing |
-| Static IR drop at most 2.5% per rail, memories at 1.5 mW | VDD 1.38%, VSS 1.30% (own check) | VDD 1.39%, VSS 1.32% (own check) | make ir_budget |
-| The same drop with the memories at the stand-in Liberty's power (5.85 mW), as the sign-off counts them under the corrected limit | VDD 2.74%, VSS 2.13%: over the limit (run grid-1; 1.42% and 1.28% on the new grid's first database of run full-6) | VDD 2.75%, VSS 2.14%: over the limit (run grid-1) | sign-off ir, estimates |
-| Full scan, 16 chains | 16 chains of 297 and 298; shift simulation passes | shift simulation passes on the ECO netlist (16 chains, 4,757 flip-flops) | make check_placement, make scan_shift |
+| Power | 86.84 mW at TT on the workload, 58.55 mW of it in the memories at their Liberty power | 90.06 mW | sign-off power, estimates |
+| Static IR drop at most 2.5% per rail, memories at the stand-in Liberty's power (5.85 mW), as the sign-off counts them | VDD 1.42%, VSS 1.28% | VDD 1.42%, VSS 1.27% | sign-off ir, estimates |
+| The same drop with the memories at their 1.5 mW budget, the specification's case | VDD 1.31%, VSS 1.21% | VDD 1.31%, VSS 1.20% | make ir_budget, estimates |
+| Full scan, 16 chains | 16 chains, 4,757 flip-flops; shift simulation passes | shift simulation passes on the ECO netlist | make check_placement, make scan_shift |
 | No unknown output after reset | none on the RTL; on the netlist no unknown control output, and known, equal outputs from three power-up states | the same on the ECO netlist | make reset_x, make reset_x_gates |
-| Routing, DRC, LVS | 0 markers after the route edit; DRC and LVS pass | routing (0 markers), DRC and LVS pass | sign-off |
+| Routing, DRC, LVS | 0 markers (the route edit found nothing to move); DRC and LVS pass | routing (0 markers), DRC and LVS pass | sign-off |
 | Coverage and mutants | 100% of lines and branches; every mutant caught | same RTL; coverage and mutants pass in the ECO sign-off | sign-off, in CI |
-| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,921 banned instances (11,785 to swap, 1,136 to split; log of the ECO's first round on it) | 0 banned; 346 of 54,726 instances (0.63%) changed or added beyond the replacements; macros, outline and pins unchanged | make eco_count |
+| Kit update: no banned cell, at most 5% of instances changed beyond the replacements | 12,917 banned instances (11,781 to swap, 1,136 to split) | 0 banned; 504 of 54,936 instances (0.92%) changed or added beyond the replacements; macros, outline and pins unchanged | make eco_count |
+
+Release 1.0's figures (run full-5, earlier grid) are in its record
+([runs/full-5](runs/full-5/record.rst)).
 
 ## Sign-off
 
@@ -230,11 +250,10 @@ Liberty's power on run full-1, and a grid fed from one VDD pin on run full-3) ar
 leaves the reserved M7 stripes free, a Liberty timing model at SS, TT and FF (one session a
 corner), the netlist, SPEF per corner with the kit update's rules, and a self-contained SDC for
 each mode. `make views_check` reads them back. Views that rest on the memory's typical-only
-model are marked as estimates. [doc/integration.rst](doc/integration.rst) describes them. They
-were built from run full-5's ECO database (commit 9a784fc) and read back by `make views_check`
-(all items pass, the same figures as run eco-4's views); that database is not signed off (power
-and ir were open, and under the corrected limit its VDD drop is over the limit), so neither are
-the views. Views of the new grid follow the ECO of run full-6.
+model are marked as estimates. [doc/integration.rst](doc/integration.rst) describes them. The
+views of release 1.1 were built from run full-7's signed-off ECO database (commit 56b391e) and
+read back by `make views_check` (all items pass): latest clock insertion of the models 299.8 ps
+at SS, 226.0 ps at TT and 183.8 ps at FF.
 
 ## Tools
 

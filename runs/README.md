@@ -2,8 +2,9 @@
 
 One row per run that decided something. runs/signoff.csv holds the main figures of the last
 full sign-offs, written by `signoff run signoff/cpr.toml --record` (the `cpr` rows: run full-6's
-frozen design, commit 9d06a30, which run full-7 wrote again unchanged) and `signoff run signoff/cpr_eco.toml --record` (the `cpr-eco`
-rows: run eco-4; run full-5 wrote the same figures).
+frozen design, commit 9d06a30, which run full-7 wrote again unchanged) and `signoff run
+signoff/cpr_eco.toml --record` (the `cpr-eco` rows: run full-7's ECO database, commit 56b391e;
+before it, run eco-4's, which run full-5 wrote again).
 Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the memories and
 28 ps of setup uncertainty, with ideal clocks before the tree. Routed runs give the sign-off's figures: setup at SS and the worst hold over SS and FF.
 
@@ -25,4 +26,4 @@ Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the me
 | full-5 | f42252e (frozen part, ECO rounds one and two), 9a784fc (ECO round three to own checks), 5effbf9 (release runs) | one `make signoff --record` from a clean checkout into a new build folder, resumed once after a session stop: synthesis to GDS, route edit, route fix, recorded frozen sign-off, the three-round ECO and its closing step, recorded ECO sign-off, own checks of both databases (exit 0); views; release runs of both configurations | +25.7 frozen, +0.79 ECO | 0 | +3.2 frozen (worst of SS and FF); +14.2 / +2.7 ECO | 0 at global route | 0 router markers, 0 deck, in both | cells 6,228 um2 frozen (53,900 logic cells), 6,727 um2 ECO (55,088); databases and figures equal to runs full-4 and eco-4 | [full-5/record.rst](full-5/record.rst) |
 | grid-1 | 670e9dc (sign-off of run full-5's databases under the corrected limits), 283781d (grid), aed43b4 (make grid_trial) | power and ir of run full-5's databases with the memories at their Liberty power; the cause of the drop; three grid changes laid on run full-5's frozen database and judged with the project's drop script | | | | | | | [grid-1/record.rst](grid-1/record.rst) |
 | full-6 (not finished) | 283781d (synthesis to GDS), bc742ad (route edit stopped), 9993c6f (route edit, route fix, first frozen sign-off), fa8679a and 9d06a30 (tree stage to frozen sign-off; ECO running) | new grid from a clean checkout: first frozen database failed faults only; after the tree-stage fix the frozen design is SIGNOFF PASS (28 checks), ir VDD 1.42% and VSS 1.28% at the memories' Liberty power, power 86.84 mW; all own checks pass; ECO in its rounds | +18.1 | 0 | +6.9 (worst of SS and FF) | 0 at global route | 0 router markers, DRC and LVS pass | cells 6,247 um2 (sign-off) | [full-6/record.rst](full-6/record.rst) |
-| full-7 (not finished) | 17aacc8 (call), 4972d9c (skew step) | run full-6's call again from a clean checkout on a new machine: synthesis to GDS, route edit, route fix, recorded frozen sign-off (SIGNOFF PASS, 28 checks, figures equal to run full-6's), own checks; ECO rounds one and two (-41.84, -33.76 ps); a changed skew step tried on the second round's database (-2.1 ps before the round's repair) | +18.1 | 0 | +6.9 (worst of SS and FF) | 0 at global route | 0 router markers, DRC and LVS pass | cells 6,247 um2 (sign-off) | [full-7/record.rst](full-7/record.rst) |
+| full-7 | 17aacc8 (call), 4972d9c (skew step), f375e07 (ECO round three), 56b391e (closing step to own checks and views), ad54c14 (release runs) | run full-6's call again from a clean checkout on a new machine, resumed twice in the same folder: synthesis to GDS, route edit, route fix, recorded frozen sign-off (SIGNOFF PASS, 28 checks), the three-round ECO with the changed skew step, the closing step with the TT clock-slew swap, recorded ECO sign-off (SIGNOFF PASS, 29 checks), own checks of both databases; views; release runs of both configurations (release 1.1) | +18.1 frozen, +0.51 ECO (-41.8, -33.8, -8.5 after the three routes) | 0 | +6.9 frozen, +8.9 ECO (worst of SS and FF) | 0 at global route | 0 router markers, DRC and LVS pass, in both | cells 6,247 um2 frozen, 6,754 um2 ECO (sign-off); ir VDD 1.42% / VSS 1.28% frozen, 1.42% / 1.27% ECO | [full-7/record.rst](full-7/record.rst) |
