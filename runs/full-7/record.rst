@@ -353,3 +353,8 @@ were run with ``--release`` side by side (seven jobs each), from 22:11 to 22:38:
   power 90.06 mW, ir VDD 1.4223%, VSS 1.2733%).
 
 The check lines of both are in ``release_excerpt.txt`` beside this record. This is release 1.1.
+
+After the release commit, ``make -n route_fix eco eco_synth`` at commit 7e35499 in the run's
+folder had nothing to do, so the stamps of the release's databases are those that the committed
+files name. A CI trial of commit 7e35499 (a clean clone, ``.ci/run`` with an empty ``HOME`` and
+an otherwise empty environment but ``PATH``) passed in 19 min 55 s.
