@@ -11,6 +11,8 @@ NUM_CORES ?= 8
 FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cpr/base
 FIXED_RESULTS := $(FLOW_WORK)/results/asap7/cpr/fixed
+# The frozen design that is signed off and that the ECO starts from: the recovery stage's result.
+FROZEN_RESULTS := $(FLOW_WORK)/results/asap7/cpr/recovered
 STAMPS := $(FLOW_WORK)/stamps
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can replace it. We keep
@@ -50,8 +52,12 @@ GRT_HASH := $(call hash,$(CTS_HASH) $(shell $(call config_until,DETAILED ROUTE) 
 ROUTE_HASH := $(call hash,$(GRT_HASH) $(shell $(call config_until,FINISH) | sha256sum),/dev/null)
 FINAL_HASH := $(call hash,$(ROUTE_HASH) $(shell cat flow/config.mk | sha256sum),flow/final_report_pre.tcl)
 FIX_HASH := $(call hash,$(FINAL_HASH),flow/route_edit.tcl flow/route_fix.tcl flow/route_fix_apply.tcl)
+# The recovery stage's setup guard and hold floor (ps at SS and FF, flow/recover.tcl).
+RECOVER_SETUP_GUARD ?= 40
+RECOVER_HOLD_FLOOR ?= 10
+RECOVER_HASH := $(call hash,$(FIX_HASH) $(RECOVER_SETUP_GUARD) $(RECOVER_HOLD_FLOOR),flow/recover.tcl flow/recover_apply.tcl)
 
-.PHONY: synth floorplan place place_repair cts grt route final route_fix check_placement
+.PHONY: synth floorplan place place_repair cts grt route final route_fix recover check_placement
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 
@@ -123,6 +129,22 @@ $(STAMPS)/fix-$(FIX_HASH): | $(STAMPS)/final-$(FINAL_HASH)
 	$(call ORFS_VARIANT,fixed) do-6_report do-gds
 	rm -f $(STAMPS)/fix-* && touch $@
 
+# LEAKAGE RECOVERY
+# Cells of the route-fixed database take a slower threshold voltage of the same footprint where
+# setup and hold allow (flow/recover.tcl); no wire changes and the clock tree's cells stay. The
+# result is the flow variant 'recovered', the frozen design that is signed off.
+recover: $(STAMPS)/recover-$(RECOVER_HASH)
+
+$(STAMPS)/recover-$(RECOVER_HASH): | $(STAMPS)/fix-$(FIX_HASH)
+	rm -rf $(FROZEN_RESULTS) && mkdir -p $(FROZEN_RESULTS)
+	cp $(FIXED_RESULTS)/6_final.odb $(FROZEN_RESULTS)/6_recover_input.odb
+	cp $(FIXED_RESULTS)/6_1_fill.sdc $(FROZEN_RESULTS)/6_recover_input.sdc
+	$(call ORFS_VARIANT,recovered) run RUN_SCRIPT=$(abspath flow/recover.tcl) RUN_LOG_NAME_STEM=6_recover \
+		RECOVER_SETUP_GUARD=$(RECOVER_SETUP_GUARD) RECOVER_HOLD_FLOOR=$(RECOVER_HOLD_FLOOR)
+	$(call ORFS_VARIANT,recovered) run RUN_SCRIPT=$(abspath flow/recover_apply.tcl) RUN_LOG_NAME_STEM=6_recover_apply
+	$(call ORFS_VARIANT,recovered) do-6_report do-gds
+	rm -f $(STAMPS)/recover-* && touch $@
+
 check_placement: place
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placement.tcl) RUN_LOG_NAME_STEM=check_placement
 
@@ -130,15 +152,15 @@ include eco/kit.mk
 include ir_budget.mk
 
 # KIT-UPDATE ECO
-# The ECO starts from the route fix's database once the kit update is written.
-ECO_AFTER = $(STAMPS)/fix-$(FIX_HASH) $(KIT_DIR)/stamps/kit-$(KIT_HASH)
+# The ECO starts from the recovery stage's database once the kit update is written.
+ECO_AFTER = $(STAMPS)/recover-$(RECOVER_HASH) $(KIT_DIR)/stamps/kit-$(KIT_HASH)
 include eco/eco.mk
 
 # LAYOUT PICTURE
 .PHONY: layout_image
 
-layout_image: route_fix
-	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(FIXED_RESULTS)/6_final.odb LAYOUT_IMAGE=$(FLOW_WORK)/cpr_final.png \
+layout_image: recover
+	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(FROZEN_RESULTS)/6_final.odb LAYOUT_IMAGE=$(FLOW_WORK)/cpr_final.png \
 		openroad -no_init -gui -no_splash flow/layout_image.tcl
 
 # CELL COUNT

@@ -2,7 +2,7 @@
 # The layout items run in one session, and the clock items in one session for each corner. A log
 # without its closing line belongs to a session that stopped, and counts as a failed item.
 LAYOUT_CHECK_SESSIONS ?= layout slow typical fast
-LAYOUT_CHECK_VARIANT ?= fixed
+LAYOUT_CHECK_VARIANT ?= recovered
 LAYOUT_CHECK_LOGS = $(FLOW_WORK)/logs/asap7/cpr/$(LAYOUT_CHECK_VARIANT)
 LAYOUT_CHECK_TARGETS := $(addprefix check_layout_,$(LAYOUT_CHECK_SESSIONS))
 

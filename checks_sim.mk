@@ -1,7 +1,7 @@
 # SIMULATION CHECKS
 # Both gate-level checks take the final netlist unless told otherwise, as in
 # make scan_shift SCAN_NETLIST=build/simcheck/3_6_place_repair_timing.v
-SCAN_NETLIST ?= build/flow/results/asap7/cpr/fixed/6_final.v
+SCAN_NETLIST ?= build/flow/results/asap7/cpr/recovered/6_final.v
 GATE_NETLIST ?= $(SCAN_NETLIST)
 
 .PHONY: scan_shift reset_x reset_x_gates placed_netlist

@@ -2,7 +2,7 @@
 # The drop of VDD and VSS with the sign-off's power at the workload, each memory at its budget.
 # IR_MEMORY_POWER=added keeps the table's memory power and adds IR_MEMORY_MW, as the sign-off
 # counted the memories in run full-1.
-IR_ODB ?= $(FIXED_RESULTS)/6_final.odb
+IR_ODB ?= $(FROZEN_RESULTS)/6_final.odb
 IR_POWER ?= build/signoff/full/power/instances.tsv
 IR_MEMORY_CELL ?= fakeregfile_64x64
 IR_MEMORY_MW ?= 1.5
@@ -25,7 +25,7 @@ ir_budget:
 # Lays flow/pdn.tcl on a copy of a routed database and runs the drop on it with the power table
 # as it is (the memories at their Liberty power, as the sign-off counts them), e.g.
 #   make grid_trial GRID_TRIAL_ODB=... IR_POWER=build/signoff/full/power/instances.tsv
-GRID_TRIAL_ODB ?= $(FIXED_RESULTS)/6_final.odb
+GRID_TRIAL_ODB ?= $(FROZEN_RESULTS)/6_final.odb
 GRID_TRIAL_RESULT := $(FLOW_WORK)/results/asap7/cpr/grid_trial/6_grid_trial.odb
 
 .PHONY: grid_trial

@@ -35,7 +35,7 @@ signoff:
 	$(MAKE) --no-print-directory own_checks_eco || status=1; \
 	exit $$status
 
-signoff_frozen: route_fix
+signoff_frozen: recover
 	signoff run signoff/cpr.toml $(SIGNOFF_FLAGS) --out build/signoff/full -j $(SIGNOFF_JOBS)
 
 signoff_eco: eco eco_synth

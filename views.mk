@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # The views are written from one routed database, the signed-off one unless told otherwise, as in
 # make views VIEWS_RESULTS=build/flow/results/asap7/cpr/eco VIEWS_RCX_RULES=build/kit/rcx_patterns.rules
-VIEWS_RESULTS ?= $(FIXED_RESULTS)
+VIEWS_RESULTS ?= $(FROZEN_RESULTS)
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_SDC ?= $(firstword $(wildcard $(VIEWS_RESULTS)/6_final.sdc) $(VIEWS_RESULTS)/6_1_fill.sdc)

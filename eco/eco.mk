@@ -5,9 +5,9 @@
 # feeds a second round (and each later one the round before it), which repairs on the routed
 # ECO's parasitics, places what it changed and routes the signal nets again on their guides; an
 # extraction after each round times it.
-ECO_START ?= $(FIXED_RESULTS)/6_final.odb
-ECO_START_SDC ?= $(FIXED_RESULTS)/6_1_fill.sdc
-ECO_AFTER ?= $(STAMPS)/fix-$(FIX_HASH)
+ECO_START ?= $(FROZEN_RESULTS)/6_final.odb
+ECO_START_SDC ?= $(FROZEN_RESULTS)/6_1_fill.sdc
+ECO_AFTER ?= $(STAMPS)/recover-$(RECOVER_HASH)
 ECO_KIT ?= $(abspath build/kit)
 ECO_SET_RC ?= $(ECO_KIT)/setRC.tcl
 ECO_RCX_RULES ?= $(ECO_KIT)/rcx_patterns.rules
@@ -33,7 +33,7 @@ ECO_LATER_ROUNDS := $(wordlist 2,$(ECO_ROUNDS),1 2 3 4 5 6 7 8 9)
 # out); inputs from elsewhere count by their content.
 ECO_INPUTS_HASH := $(if $(filter $(KIT_DIR),$(ECO_KIT)),$(call hash,$(KIT_FLAVOURS),eco/kit_update.py $(KIT_INPUTS)),$(shell cat $(ECO_INPUTS) | sha256sum | cut -c1-16))
 # The rounds route on ECO_THREADS threads, and routing repeats only at one thread count.
-ECO_HASH_1 := $(call hash,$(FIX_HASH) $(ECO_THREADS) $(ECO_START) $(ECO_INPUTS) $(ECO_INPUTS_HASH),eco/eco.tcl eco/extract.tcl)
+ECO_HASH_1 := $(call hash,$(RECOVER_HASH) $(ECO_THREADS) $(ECO_START) $(ECO_INPUTS) $(ECO_INPUTS_HASH),eco/eco.tcl eco/extract.tcl)
 # From round ECO_SKEW_FROM_ROUND on, a round first delays the clock of endpoint registers that
 # the sizing of the round before could not bring to the margin (eco/eco_skew.tcl).
 ECO_SKEW_FROM_ROUND ?= 3
@@ -44,10 +44,11 @@ endef
 $(foreach k,$(ECO_LATER_ROUNDS),$(eval $(call eco_round_hash,$(k),$(word $(k),0 1 2 3 4 5 6 7 8))))
 # The closing step swaps threshold voltages only, on the last round's routed database: first the
 # drivers of clock tree pins over the TT slew limit less ECO_CLOCK_SLEW_MARGIN (ps), then cells on
-# paths under ECO_VT_MARGIN (ps) at SS.
+# paths under ECO_VT_MARGIN (ps) at SS. The SLVT share stays under ECO_SLVT_PERCENT, below the
+# 27.0% of release 1.1 (the leakage recovery's target for release 1.2).
 ECO_CLOCK_SLEW_MARGIN ?= 2
 ECO_VT_MARGIN ?= 2
-ECO_SLVT_PERCENT ?= 27.5
+ECO_SLVT_PERCENT ?= 26.9
 ECO_HASH := $(call hash,$(ECO_HASH_$(ECO_ROUNDS)) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_VT_MARGIN) $(ECO_SLVT_PERCENT),eco/eco_clock_slew.tcl eco/eco_vt.tcl eco/extract.tcl eco/count_changes.py)
 
 ECO_ORFS = $(call ORFS_VARIANT,$(ECO_VARIANT)) \

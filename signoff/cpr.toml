@@ -6,8 +6,8 @@ patience = 2
 
 [files]
 synth = "build/flow/results/asap7/cpr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cpr/fixed/6_final.odb"
-gds = "build/flow/results/asap7/cpr/fixed/6_final.gds"
+odb = "build/flow/results/asap7/cpr/recovered/6_final.odb"
+gds = "build/flow/results/asap7/cpr/recovered/6_final.gds"
 
 # MEMORIES
 [[macro]]
@@ -41,10 +41,10 @@ says = "RESET X FAIL: control output unknown after reset"
 # full-3: "2 flip-flops are on no chain"), so the expected message is the failure line alone.
 [[fault]]
 name = "scan_si_swap"
-build = "python3 tests/faults/damage_scan.py swap build/flow/results/asap7/cpr/fixed/6_final.v"
+build = "python3 tests/faults/damage_scan.py swap build/flow/results/asap7/cpr/recovered/6_final.v"
 command = "make scan_shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
+needs = ["build/flow/results/asap7/cpr/recovered/6_final.v"]
 
 # The flip-flop whose scan enable is tied low captures its functional input. Whether that is
 # unknown or a known wrong value follows the netlist (run full-5: "scan_out is x at clock"; run
@@ -52,10 +52,10 @@ needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
 # failure line alone.
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/damage_scan.py tie_scan_enable build/flow/results/asap7/cpr/fixed/6_final.v"
+build = "python3 tests/faults/damage_scan.py tie_scan_enable build/flow/results/asap7/cpr/recovered/6_final.v"
 command = "make scan_shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/flow/results/asap7/cpr/fixed/6_final.v"]
+needs = ["build/flow/results/asap7/cpr/recovered/6_final.v"]
 
 [[fault]]
 name = "macro_off_grid"
@@ -75,32 +75,32 @@ name = "layout_slvt_swap"
 build = "openroad -exit -no_init tests/faults/layout_slvt_swap.tcl"
 command = "make check_layout LAYOUT_CHECK_SESSIONS=layout CHECK_ITEMS='SLVT share'"
 says = "FAIL SLVT share"
-needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+needs = ["build/flow/results/asap7/cpr/recovered/6_final.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
 
 [[fault]]
 name = "layout_core_shrink"
 build = "openroad -exit -no_init tests/faults/layout_core_shrink.tcl"
 command = "make check_layout LAYOUT_CHECK_SESSIONS=layout CHECK_ITEMS=utilization"
 says = "FAIL utilization"
-needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+needs = ["build/flow/results/asap7/cpr/recovered/6_final.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
 
 [[fault]]
 name = "layout_m7_wire"
 build = "openroad -exit -no_init tests/faults/layout_m7_wire.tcl"
 command = "make check_layout LAYOUT_CHECK_SESSIONS=layout CHECK_ITEMS='M7 free tracks'"
 says = "FAIL M7 free tracks"
-needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+needs = ["build/flow/results/asap7/cpr/recovered/6_final.odb", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
 
 [[fault]]
 name = "layout_port_clock_late"
 build = "openroad -exit -no_init tests/faults/layout_port_clock_late.tcl"
 command = "make check_layout LAYOUT_CHECK_SESSIONS=fast CHECK_ITEMS='fast port registers'"
 says = "FAIL fast port registers"
-needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/fixed/6_final.spef", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+needs = ["build/flow/results/asap7/cpr/recovered/6_final.odb", "build/flow/results/asap7/cpr/recovered/6_final.spef", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
 
 [[fault]]
 name = "layout_clock_weak"
 build = "openroad -exit -no_init tests/faults/layout_clock_weak.tcl"
 command = "make check_layout LAYOUT_CHECK_SESSIONS=typical CHECK_ITEMS='typical clock slew'"
 says = "FAIL typical clock slew"
-needs = ["build/flow/results/asap7/cpr/fixed/6_final.odb", "build/flow/results/asap7/cpr/fixed/6_final.spef", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]
+needs = ["build/flow/results/asap7/cpr/recovered/6_final.odb", "build/flow/results/asap7/cpr/recovered/6_final.spef", "build/flow/results/asap7/cpr/base/2_floorplan.odb"]

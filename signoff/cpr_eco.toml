@@ -9,7 +9,7 @@ patience = 2
 # Liberty copies without the banned cells and the scaled extraction rules.
 [vars]
 flow = "build/flow/results/asap7/cpr"
-frozen = "build/flow/results/asap7/cpr/fixed"
+frozen = "build/flow/results/asap7/cpr/recovered"
 eco = "build/flow/results/asap7/cpr/eco"
 kit = "build/kit"
 
@@ -71,14 +71,14 @@ name = "eco_macro_moved"
 build = "openroad -exit -no_init tests/faults/eco_macro_moved.tcl"
 command = "make eco_count"
 says = "ECO COUNT FAIL: 1 macros differ"
-needs = ["build/flow/results/asap7/cpr/eco/6_final.odb", "build/flow/results/asap7/cpr/fixed/6_final.odb"]
+needs = ["build/flow/results/asap7/cpr/eco/6_final.odb", "build/flow/results/asap7/cpr/recovered/6_final.odb"]
 
 [[fault]]
 name = "eco_banned_left"
 build = "openroad -exit -no_init tests/faults/eco_banned_left.tcl"
 command = "make eco_count"
 says = "ECO COUNT FAIL: 1 banned instances left"
-needs = ["build/flow/results/asap7/cpr/eco/6_final.odb", "build/flow/results/asap7/cpr/fixed/6_final.odb"]
+needs = ["build/flow/results/asap7/cpr/eco/6_final.odb", "build/flow/results/asap7/cpr/recovered/6_final.odb"]
 
 [[fault]]
 name = "eco_clock_weak"

@@ -1,4 +1,4 @@
-set odb_file [expr {[info exists ::env(FAULT_ODB)] ? $::env(FAULT_ODB) : "build/flow/results/asap7/cpr/fixed/6_final.odb"}]
+set odb_file [expr {[info exists ::env(FAULT_ODB)] ? $::env(FAULT_ODB) : "build/flow/results/asap7/cpr/recovered/6_final.odb"}]
 read_db $odb_file
 set block [ord::get_db_block]
 set m7 [[[ord::get_db] getTech] findLayer M7]

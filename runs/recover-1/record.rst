@@ -1,0 +1,188 @@
+Run recover-1: leakage baseline of release 1.1 and the recovery stage on run full-7's database
+==============================================================================================
+
+Release 1.1 (run full-7) signs off in both configurations with 27.0% of its logic cells in
+SLVT. This run records the leakage baseline of release 1.1, measures what the kit update's
+extraction takes from each endpoint of the frozen database, derives the recovery stage's setup
+guard from it, and runs the recovery stage (``flow/recover.tcl``) on run full-7's route-fixed
+database in a study folder, so that the stage was settled before release 1.2's call started. The
+RTL is the frozen one (commit 328dd0b).
+
+Baseline: release 1.1
+---------------------
+
+Power at TT on the workload, from the sign-offs of run full-7's call (``report.json`` of each
+configuration; mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Frozen design
+     - ECO
+   * - total
+     - 86.837
+     - 90.061
+   * - internal
+     - 72.495
+     - 74.924
+   * - switching
+     - 12.947
+     - 13.708
+   * - leakage (memories included)
+     - 1.3945
+     - 1.4285
+   * - clock
+     - 7.053
+     - 7.247
+   * - sequential
+     - 7.959
+     - 8.065
+   * - combinational
+     - 13.277
+     - 16.194
+   * - macro (the ten memories, Liberty stand-in)
+     - 58.548
+     - 58.555
+
+Standard-cell leakage at TT, from the sign-offs' power tables (``power/instances.tsv``: every
+instance but the ten memories, by the flavour that ends the cell's name; fill and taps have
+none). The ten memories leak 1,289.0 uW in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Frozen: cells
+     - Frozen: leakage (uW)
+     - ECO: cells
+     - ECO: leakage (uW)
+   * - SLVT
+     - 14,609 (26.60%)
+     - 82.20 (77.9%)
+     - 14,929 (26.56%)
+     - 115.34 (82.7%)
+   * - LVT
+     - 13,946 (25.39%)
+     - 22.24 (21.1%)
+     - 14,154 (25.18%)
+     - 22.83 (16.4%)
+   * - RVT
+     - 26,371 (48.01%)
+     - 1.06 (1.0%)
+     - 27,119 (48.25%)
+     - 1.35 (1.0%)
+   * - all
+     - 54,926
+     - **105.51**
+     - 56,202
+     - **139.52**
+
+The cell counts of the power table include the tie cells; the SLVT share that the specification
+bounds is counted by ``make check_layout`` over cells of class CORE: 27.0% of 54,110 frozen
+(run full-7's record) and 26.95% after the ECO (run full-7's closing step).
+
+The ECO's standard cells leak 34.0 uW more than the frozen design's. By the two power tables,
+30.3 uW of that is in SLVT cells that the ECO changed (the banned SLVT cells replaced by the next
+drive of the same flavour, and the repairs' swaps to SLVT), 3.2 uW in SLVT cells that it added,
+and less than 0.6 uW in LVT and RVT cells.
+
+By cell, the largest shares of the frozen design's standard-cell leakage at TT are XNOR2 in SLVT
+(4,361 cells, 31.1 uW, 29.5%), the scan flip-flops SDFH in LVT (4,744 cells, 12.7 uW, 12.0%),
+buffers in LVT (4,840 cells, 7.5 uW, 7.1%) and XOR2 in SLVT (1,011 cells, 7.1 uW, 6.7%).
+
+Leakage at SS (0.63 V, 100 C) and at TT by the project's script ``scripts/leakage.tcl``
+(a study run on run full-7's databases: the kit's Liberty for the frozen design, the kit
+update's copies for the ECO; no switching activity read, so each state is weighed at the
+timer's default input probability; uW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Frozen TT
+     - Frozen SS
+     - ECO TT
+     - ECO SS
+   * - SLVT
+     - 78.83
+     - 481.67
+     - 110.72
+     - 676.83
+   * - LVT
+     - 22.64
+     - 222.12
+     - 23.23
+     - 228.01
+   * - RVT
+     - 1.01
+     - 13.67
+     - 1.28
+     - 17.49
+   * - all
+     - 102.48
+     - **717.45**
+     - 135.24
+     - **922.33**
+
+The script's TT figures are 2.9% (frozen) and 3.1% (ECO) under the sign-off's, which weighs the
+states by the workload's activity. SS is 7.0 and 6.8 times TT.
+
+Setup slack at SS in the sign-offs (``timing/MODE/SS/sta.tsv``, one worst slack per endpoint,
+10,369 endpoints in func and 10,401 in shift):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints within
+     - Frozen, func
+     - ECO, func
+   * - 10 ps of zero
+     - 0
+     - 95
+   * - 25 ps
+     - 4
+     - 468
+   * - 50 ps
+     - 281
+     - 874
+   * - 100 ps
+     - 1,048
+     - 1,161
+   * - worst
+     - +18.10 ps
+     - +0.51 ps
+
+No shift endpoint is within 5.6 ns of zero in either.
+
+What the kit update's extraction takes from each endpoint
+---------------------------------------------------------
+
+``scripts/endpoint_loss.tcl`` times run full-7's frozen database (route fix, ``fixed/6_final``)
+with the flow's two corners twice: with its own extraction (``fixed/6_final.spef``, the kit's
+rules) and with the ECO's start extraction (``eco/6_eco_start.spef``, the kit update's rules,
+the same wires). Both leave the same 467 drivers without parasitics (the tree builder's dummy
+loads, ``clkload*``). Over the 15,294 endpoints that the flow's timing sees (both modes' in one
+set of constraints):
+
+- setup loss at SS: median 7.95 ps, 90th percentile 13.64, 99th 21.47, 99.9th 25.85, largest
+  **32.55 ps** (``g_stream[2].g_lane[2].u_lane.error_large``, from +132.97 ps); the worst
+  endpoint goes from +18.10 to +5.30 ps, as the ECO's start read in run full-7;
+- the loss does not grow as the slack falls: its largest figure is 23.3 ps among endpoints under
+  50 ps, 32.6 ps between 100 and 150 ps, and under 15 ps above 500 ps;
+- hold at FF changes by -9.7 to +1.6 ps (the raised capacitance mostly adds hold).
+
+The recovery stage's setup guard
+--------------------------------
+
+An endpoint that had at least the guard keeps at least the guard, and one that had less keeps
+what it had (flow/recover.tcl). The guard is 40 ps: the largest measured loss, 32.6 ps, and
+7.4 ps for the ECO's reroutes, which every later round makes of every signal net and which moved
+setup by a few picoseconds either way in runs eco-3 and full-7. An endpoint at the guard then
+starts the ECO at +7 ps or more before the ECO's own changes, and no endpoint starts it worse
+than it did in release 1.1. Hold: an endpoint under 10 ps at SS or FF keeps what it had.
+
+This guard covers the extraction only. The ECO's own changes (banned cells replaced by the next
+drive, 1,136 cells split in two, every signal net routed again) took its first round in run
+full-7 from +5.3 ps to -41.8 ps, and the ECO's repair mended that; more endpoints near the guard
+give that repair more to do. The ECO of release 1.2's call shows what it cost.
