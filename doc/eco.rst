@@ -9,8 +9,9 @@ the outline, the pins and the macros unchanged.
 The ECO stage
 -------------
 
-``make eco`` (``eco/eco.mk``) copies the frozen database of the route fix (``fixed/6_final.odb``
-with ``6_1_fill.sdc``) into the flow variant ``eco`` and runs ``ECO_ROUNDS`` (three) change
+``make eco`` (``eco/eco.mk``) copies the frozen database (from release 1.2 on, the leakage
+recovery stage's ``recovered/6_final.odb`` with ``6_1_fill.sdc``; in release 1.1 the route fix's
+``fixed/6_final.odb``) into the flow variant ``eco`` and runs ``ECO_ROUNDS`` (three) change
 sessions, each a stage of its own on the extraction of the database before it:
 
 - ``eco/extract.tcl`` extracts a database with the kit's scaled rules and the kit's cut
@@ -66,9 +67,9 @@ sessions, each a stage of its own on the extraction of the database before it:
   within ``ECO_VT_MARGIN`` (2 ps) of failing take SLVT one at a time, each kept only if the total
   negative slack falls and the worst slack does not, with cells of less than 15 ps of hold left
   as they are, a round that breaks hold taken back, and the SLVT share held to
-  ``ECO_SLVT_PERCENT`` (27.5%). Because the wires do not change, its timing is the sign-off's:
-  on run eco-3's second round the sign-off read -9.234 ps where the stage's extraction read
-  -9.23 ps.
+  ``ECO_SLVT_PERCENT`` (27.5% in release 1.1, 26.9% from release 1.2 on). Because the wires do
+  not change, its timing is the sign-off's: on run eco-3's second round the sign-off read
+  -9.234 ps where the stage's extraction read -9.23 ps.
 
 The closing step's database becomes ``6_1_fill.odb``, on which the flow's final report and GDS
 steps run, and ``eco/count_changes.py`` compares the result with the frozen database.

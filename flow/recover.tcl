@@ -321,6 +321,24 @@ foreach check [watched] {
 }
 puts "Endpoints under their limit before the swaps: [dict size $floors]"
 
+# Pins over their slew limit, or nets over their capacitance limit, at SS.
+proc limit_pins {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators -corner slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "recover: cannot read the line '$line'"
+    }
+  }
+  return $pins
+}
+set limits_start [list [llength [limit_pins max_slew]] [llength [limit_pins max_capacitance]]]
+puts "Slew and capacitance misses at SS before the swaps: [join $limits_start /]"
+
 # PASSES
 # Each pass moves one flavour to the next slower one. Its levels go from much slack to little;
 # at each level, the cells of the pass's flavour with at least that much setup slack through
@@ -365,23 +383,9 @@ foreach {from to} {SL L L R} {
 }
 
 # ELECTRICAL LIMITS
-# A slower cell drives a slower edge. The driver of a pin over its slew limit, or of a net over
-# its capacitance limit, at SS takes back its swap.
-proc limit_pins {kind} {
-  sta::redirect_string_begin
-  report_check_types -$kind -violators -corner slow
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    } elseif {[string match "*VIOLATED*" $line]} {
-      error "recover: cannot read the line '$line'"
-    }
-  }
-  return $pins
-}
-set limits_start [list [llength [limit_pins max_slew]] [llength [limit_pins max_capacitance]]]
+# A slower cell drives a slower edge. After the passes, the driver of a pin over its slew limit,
+# or of a net over its capacitance limit, at SS takes back its swap.
+set limits_passes [list [llength [limit_pins max_slew]] [llength [limit_pins max_capacitance]]]
 for {set pass 1} {$pass <= 5} {incr pass} {
   set back 0
   foreach kind {max_slew max_capacitance} {
@@ -420,7 +424,7 @@ dict for {name entry} $swaps {
 }
 puts "Cells after: [shares $counts $total]"
 puts "Swaps: [dict size $swaps] ([join [lmap {move count} $moves {string cat "$move " $count}] {, }])"
-puts "Slew and capacitance misses at SS: [join $limits_start /] before, [join $limits_end /] after"
+puts "Slew and capacitance misses at SS: [join $limits_start /] before the swaps, [join $limits_passes /] after the passes, [join $limits_end /] at the end"
 set summary [open $::env(RESULTS_DIR)/6_recover.timing w]
 foreach {name value} [list setup_wns_slow_before $setup_start setup_wns_slow $setup_end \
     hold_wns_slow_before $hold_slow_start hold_wns_slow $hold_slow_end \
