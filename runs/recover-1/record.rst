@@ -186,3 +186,73 @@ This guard covers the extraction only. The ECO's own changes (banned cells repla
 drive, 1,136 cells split in two, every signal net routed again) took its first round in run
 full-7 from +5.3 ps to -41.8 ps, and the ECO's repair mended that; more endpoints near the guard
 give that repair more to do. The ECO of release 1.2's call shows what it cost.
+
+The stage on run full-7's database
+----------------------------------
+
+The stage ran in a study folder on a copy of run full-7's route-fixed database
+(``fixed/6_final.odb``) with the extraction that its first session writes, at commit 96bc81a's
+``flow/recover.tcl`` (commit b984042 changes only how the stage counts slew and capacitance
+misses; the swaps are the same). Four earlier runs of it stopped on faults of the script, each
+mended before the next:
+
+- the timer's pins of a cell were kept across swaps, and a swap renews them (STA-2204);
+- instance names from the timer carried escapes where the database's did not, so cells were not
+  found again (the stage now keeps the timer's cell object and asks the database for its name);
+- an endpoint that started under the guard counted as fallen when its slack moved by a few
+  femtoseconds, so each endpoint now has a fixed floor (the guard, or its slack before the
+  stage where that was less) and a fall counts from 0.01 ps;
+- falls that no swap on the path or beside it explained: the timer takes the slowest edge at a
+  cell's output over all its inputs, so a slower side input slowed paths up to four levels
+  behind it, and a flip-flop's flavour changes its clock pin's capacitance and so the clock's
+  arrival at every flip-flop on that net. The stage now takes back the batch's swaps in the
+  endpoint's fan-in cone, and then those on the clock nets of the path's first and last
+  flip-flops.
+
+One endpoint, ``g_stream[0].g_lane[1].u_lane.ex_low[1]$_DFF_P_/SI`` (hold at FF), fell by 0.02
+to 0.06 ps at a time with no swap found in any of those places: from 4.527 ps to 4.423 ps over
+four levels. The stage reports such a fall and lowers the floor when it is under 0.5 ps, and
+stops otherwise. The cause was not traced.
+
+Result (the stage's own extraction, flow corners, both modes' paths in the flow's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (release 1.1's frozen database)
+     - After the stage
+   * - setup WNS at SS
+     - +18.10 ps
+     - +18.74 ps
+   * - hold WNS at SS
+     - +7.07 ps
+     - +10.25 ps
+   * - hold WNS at FF
+     - +3.20 ps
+     - +4.42 ps
+   * - slew / capacitance misses at SS
+     - not counted in this run (the route fix ends with none in its own session)
+     - 8 / 0 after the passes, 0 / 0 after 7 swaps were taken back
+   * - logic cells SLVT / LVT / RVT (class CORE, 54,110)
+     - 14,609 (27.00%) / 13,130 (24.27%) / 26,371 (48.74%)
+     - 6,169 (11.40%) / 9,242 (17.08%) / 38,699 (71.52%)
+   * - swaps
+     -
+     - 16,021: SLVT to RVT 4,747, SLVT to LVT 3,693, LVT to RVT 7,581
+   * - standard-cell leakage at TT (``scripts/leakage.tcl``)
+     - 102.48 uW
+     - 51.17 uW (-50.1%)
+   * - standard-cell leakage at SS, 100 C (``scripts/leakage.tcl``)
+     - 717.45 uW
+     - 383.72 uW (-46.5%)
+
+The flow's one set of constraints times both modes' paths together, so its hold at FF (+3.20 ps
+on release 1.1's database) is not the sign-off's (+6.86 ps, shift mode); the sign-off figures of
+the recovered database come from release 1.2's call. The 892 cells that drive clock nets kept
+their flavour. The first pass took 10 minutes and the second 20 on one thread; levels under
+47 ps took back most of what they tried.
+
+The swapped database at the raised capacitance (``eco/extract.tcl``, the ECO's start): setup
++5.93 ps at SS (release 1.1: +5.30 ps), hold +13.92 ps at SS and +6.77 ps at FF (+9.93 and
++5.80 ps), 13 slew misses (1), no capacitance miss.

@@ -25,6 +25,39 @@ The frozen design's layout on the grid of release 1.1 (runs full-6 and full-7, t
 is [runs/full-6/cpr_final.png](runs/full-6/cpr_final.png); release 1.0's (runs full-4 and
 full-5) is [runs/full-4/cpr_final.png](runs/full-4/cpr_final.png).
 
+## Release 1.2 (in progress): leakage recovery
+
+Release 1.2 lowers the block's leakage without relaxing any target. A new stage after the route
+fix, `make recover` ([flow/recover.tcl](flow/recover.tcl)), swaps cells of the routed frozen
+database to a slower flavour of the same footprint (SLVT to LVT, then LVT to RVT) where setup
+and hold allow; no wire changes, the clock tree's cells stay, and only the GDS is written
+again. Its result, the flow variant `recovered`, is the frozen design that is signed off and the
+ECO's start. An endpoint keeps at least 40 ps of setup at SS, or what it had where that was
+less: the kit update's extraction takes up to 32.6 ps from an endpoint of release 1.1's frozen
+database, and 7.4 ps is left for the ECO's reroutes
+([runs/recover-1](runs/recover-1/record.rst)). The ECO keeps SLVT under 26.9%.
+
+Status: the stage, run on run full-7's frozen database in a study folder (run recover-1), moved
+16,021 cells (SLVT from 27.0% to 11.4% of the logic cells) and took the standard cells' leakage
+from 102.5 to 51.2 uW at TT (-50.1%) and from 717 to 384 uW at SS, 100 C (-46.5%) by the
+project's `scripts/leakage.tcl`, with setup at SS from +18.10 to +18.74 ps and hold at FF from
++3.20 to +4.42 ps by its own extraction. Release 1.2's call, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit b984042 into an empty build folder, is
+running; its sign-offs, the ECO on the recovered database and the release runs are not yet
+done, so no release 1.2 figure is signed off. Release 1.1 below is the signed-off release.
+
+Targets of the job (the 40% is the job's own target, not the specification's), against release
+1.1's sign-off figures:
+
+| Target | Release 1.1 frozen / ECO | Release 1.2 |
+|---|---|---|
+| Standard-cell leakage at TT at least 40% lower | 105.51 / 139.52 uW (sign-off power table) | open: call running (study: -50.1% frozen by the project's script) |
+| Total power at TT not above release 1.1's | 86.84 / 90.06 mW | open: call running |
+| SLVT share below 27.0% | 27.0% / 26.95% | open: call running (study: 11.4% frozen) |
+| Setup and hold at least release 1.1's | +18.1 / +6.9 ps frozen, +0.51 / +8.9 ps ECO | open: call running |
+| TT clock slew of the ECO at the worst tree pin not above 59.0 ps | 59.0 ps | open: call running |
+| Every target of the specification as in release 1.1 | met | open: call running |
+
 ## Release 1.1
 
 Release 1.1 is the frozen design and the kit-update ECO of run full-7
@@ -220,7 +253,8 @@ The sign-off is the machine's `signoff` command with the locked limits:
 [signoff/cpr_eco.toml](signoff/cpr_eco.toml) for the ECO, which reads the kit update's Liberty
 copies (without the banned cells) and extraction rules, and holds ports, pins and outline to
 the frozen database. `make signoff` rebuilds the frozen design from a clean
-checkout to GDS, applies the kit update, runs the ECO while the frozen design's sign-off runs,
+checkout to GDS (route fix and, from release 1.2 on, the leakage recovery stage included),
+applies the kit update, runs the ECO while the frozen design's sign-off runs,
 then the ECO's sign-off and the project's own checks on both databases, and fails if any of
 them fails. The own checks cover
 what the command does not measure, or cannot run here:
