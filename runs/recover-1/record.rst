@@ -232,7 +232,7 @@ Result (the stage's own extraction, flow corners, both modes' paths in the flow'
      - +3.20 ps
      - +4.42 ps
    * - slew / capacitance misses at SS
-     - not counted in this run (the route fix ends with none in its own session)
+     - 0 / 0 (counted by commit b984042's stage in the failing run below)
      - 8 / 0 after the passes, 0 / 0 after 7 swaps were taken back
    * - logic cells SLVT / LVT / RVT (class CORE, 54,110)
      - 14,609 (27.00%) / 13,130 (24.27%) / 26,371 (48.74%)
@@ -256,3 +256,19 @@ their flavour. The first pass took 10 minutes and the second 20 on one thread; l
 The swapped database at the raised capacitance (``eco/extract.tcl``, the ECO's start): setup
 +5.93 ps at SS (release 1.1: +5.30 ps), hold +13.92 ps at SS and +6.77 ps at FF (+9.93 and
 +5.80 ps), 13 slew misses (1), no capacitance miss.
+
+Failing runs of the project's new scripts
+-----------------------------------------
+
+Each was run once on a bad input and failed with exit status 1:
+
+- ``flow/recover.tcl`` (commit b984042's, reading the stage's own extraction from the file that
+  its first session wrote) with ``RECOVER_SETUP_GUARD=-200`` on the same database: it swapped
+  24,704 cells, read setup WNS -199.93 ps at SS, and stopped with "recover: timing after the swaps
+  is worse than before". The same run counted 0 slew and 0 capacitance misses before the swaps,
+  11 and 0 after the passes, and 0 and 0 after the take-backs.
+- ``scripts/endpoint_loss.tcl`` with run full-7's first ECO round's extraction as the second
+  reading of the frozen database: "the two extractions leave different drivers unannotated".
+- ``scripts/leakage.tcl`` on the recovered database with the kit update's Liberty copies, which
+  lack the banned cells: "the Liberty has no model of A2O1A1Ixp33_ASAP7_75t_R"; with a missing
+  database and with a folder without the Liberty parts it stopped on those.
