@@ -272,3 +272,40 @@ Each was run once on a bad input and failed with exit status 1:
 - ``scripts/leakage.tcl`` on the recovered database with the kit update's Liberty copies, which
   lack the banned cells: "the Liberty has no model of A2O1A1Ixp33_ASAP7_75t_R"; with a missing
   database and with a folder without the Liberty parts it stopped on those.
+
+The ECO on the recovered database (trial, not finished)
+-------------------------------------------------------
+
+To see early what the swaps cost the ECO, ``make eco`` ran in a copy of run full-7's build
+folder at commit 96bc81a, on the recovered database of this run (applied with
+``flow/recover_apply.tcl``, written by the flow's report and GDS steps, and the recovery stamp
+set by hand in that copy), with ``ECO_THREADS=7`` beside release 1.2's call on eight threads.
+Routing repeats only at one thread count, so its figures are a forecast of the call's ECO (ten
+threads), not equal to it. Figures by the stages' extraction at SS (setup) and FF (hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Trial on the recovered database
+     - Run full-7 (release 1.1)
+   * - start (frozen database at the raised capacitance)
+     - +5.93 ps / +6.77 ps; 13 slew misses
+     - +5.30 ps / +5.80 ps; 1 slew miss
+   * - first round's repair, before its route (the resizer's own estimate)
+     - 226 endpoints under zero found, 245 cells resized (203 by threshold voltage), 6 buffers;
+       -1.93 ps
+     - 47 endpoints found, 47 resized (35 by threshold voltage); +0.06 ps
+   * - first round after its route
+     - **-49.19 ps, TNS -5,603.5 ps** / +8.69 ps; 9 slew misses
+     - -41.84 ps, TNS -2,126.3 ps / +8.92 ps; 4 slew misses
+   * - second round's repair, before its route
+     - -32.1 ps, TNS -165.9 ps (eight passes, 411 changes kept)
+     - -30.0 ps, TNS -55.9 ps (five passes, 181 changes kept)
+
+The first round's detailed route took 1 h 41 min on seven threads (run full-7: 1 h 10 min on
+ten). The recovered database gives the ECO's first round 2.6 times the negative slack of release
+1.1's, and its second round's repair ends three times as far from zero; the worst endpoint's
+-32.1 ps is the same kind of stuck path that release 1.1's third round mended with its skew step.
+The closing step has more room than in release 1.1: the SLVT share starts at 11.4% against the
+cap of 26.9%, where release 1.1's closing step stood at its cap.
