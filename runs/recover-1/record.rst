@@ -12,7 +12,8 @@ Baseline: release 1.1
 ---------------------
 
 Power at TT on the workload, from the sign-offs of run full-7's call (``report.json`` of each
-configuration; mW):
+configuration, printed with the leakage and slack tables below by ``scripts/signoff_tables.py``;
+mW):
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +270,9 @@ Each was run once on a bad input and failed with exit status 1:
   11 and 0 after the passes, and 0 and 0 after the take-backs.
 - ``scripts/endpoint_loss.tcl`` with run full-7's first ECO round's extraction as the second
   reading of the frozen database: "the two extractions leave different drivers unannotated".
+- ``scripts/signoff_tables.py`` (the baseline tables above come from it, run on run full-7's two
+  sign-off folders) on a folder whose power table had a line with an unreadable leakage: "cannot
+  read the leakage of bad"; and on a folder without ``report.json``.
 - ``scripts/leakage.tcl`` on the recovered database with the kit update's Liberty copies, which
   lack the banned cells: "the Liberty has no model of A2O1A1Ixp33_ASAP7_75t_R"; with a missing
   database and with a folder without the Liberty parts it stopped on those.
