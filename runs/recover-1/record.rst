@@ -306,10 +306,14 @@ threads), not equal to it. Figures by the stages' extraction at SS (setup) and F
    * - second round's repair, before its route
      - -32.1 ps, TNS -165.9 ps (eight passes, 411 changes kept)
      - -30.0 ps, TNS -55.9 ps (five passes, 181 changes kept)
+   * - second round after its route
+     - -35.68 ps, TNS -279.70 ps / +8.14 ps (SS +27.20 ps); 1 slew miss
+     - -33.76 ps, TNS -108.99 ps / +8.61 ps (SS +14.03 ps); no slew miss
 
 The first round's detailed route took 1 h 41 min on seven threads (run full-7: 1 h 10 min on
 ten). The recovered database gives the ECO's first round 2.6 times the negative slack of release
 1.1's, and its second round's repair ends three times as far from zero; the worst endpoint's
 -32.1 ps is the same kind of stuck path that release 1.1's third round mended with its skew step.
 The closing step has more room than in release 1.1: the SLVT share starts at 11.4% against the
-cap of 26.9%, where release 1.1's closing step stood at its cap.
+cap of 26.9%, where release 1.1's closing step stood at its cap. The trial was stopped at the
+start of its third round, when the call's ECO started, to keep the cores for the call.

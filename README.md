@@ -49,8 +49,9 @@ done, so no release 1.2 figure is signed off. Release 1.1 below is the signed-of
 A trial of the ECO on the study's recovered database (seven threads, so a forecast of the call's
 ECO and not equal to it) gave the first round 2.6 times release 1.1's negative slack after its
 route (-49.2 ps, TNS -5,604 ps against -41.8 ps, TNS -2,126 ps), and the second round's repair
-ended at -32.1 ps, TNS -166 ps (release 1.1: -30.0 ps, TNS -56 ps). Whether the third round and
-the closing step, which now has the SLVT room up to 26.9%, bring the ECO to zero is open.
+ended at -32.1 ps, TNS -166 ps, and its route at -35.7 ps, TNS -280 ps (release 1.1: -30.0 ps,
+TNS -56 ps; -33.8 ps, TNS -109 ps). Whether the third round and the closing step, which now has
+the SLVT room up to 26.9%, bring the ECO to zero is open.
 
 Targets of the job (the 40% is the job's own target, not the specification's), against release
 1.1's sign-off figures:
