@@ -317,3 +317,70 @@ ten). The recovered database gives the ECO's first round 2.6 times the negative 
 The closing step has more room than in release 1.1: the SLVT share starts at 11.4% against the
 cap of 26.9%, where release 1.1's closing step stood at its cap. The trial was stopped at the
 start of its third round, when the call's ECO started, to keep the cores for the call.
+
+Release 1.2's call: the frozen part
+-----------------------------------
+
+Release 1.2's call (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit b984042
+into an empty build folder, started at 02:18 UTC, eight threads) reached the recovery stage's
+stamp at 05:53 with the same stamps as run full-7 up to the route fix (``fix-54e78239561e6ec2``).
+Its recovery stage gave this run's study figures line for line: 0/0 slew and capacitance misses
+before the swaps, 8/0 after the passes, 0/0 at the end; 16,021 swaps; setup +18.74 ps, hold
++10.25 ps at SS and +4.42 ps at FF by its own extraction.
+
+The call's frozen sign-off (``signoff run signoff/cpr.toml --record``, signoff 1.6d) of the
+recovered database: **SIGNOFF PASS cpr: 28 passed** (not applicable: lock, frozen, antenna,
+rebuilt, levels, record). Against release 1.1's frozen sign-off (run full-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (full-7)
+     - Release 1.2's call
+   * - setup at SS
+     - +18.10 ps
+     - +18.74 ps (the same path, ``old_distance[17]`` to ``sums[41]``)
+   * - hold, worst of SS and FF
+     - +6.86 ps (shift, FF)
+     - +8.04 ps (func and shift at FF, ``x[11]`` to ``y[8]/SI``)
+   * - power at TT on the workload
+     - 86.837 mW
+     - **86.069 mW**
+   * - internal / switching
+     - 72.495 / 12.947 mW
+     - 71.909 / 12.819 mW
+   * - leakage (memories included)
+     - 1.3945 mW
+     - 1.3409 mW
+   * - clock / sequential / combinational / macro
+     - 7.053 / 7.959 / 13.277 / 58.548 mW
+     - 7.018 / 7.833 / 12.669 / 58.548 mW
+   * - standard-cell leakage at TT (power table)
+     - 105.51 uW
+     - **51.92 uW (-50.8%)**
+   * - cells SLVT / LVT / RVT (power table, 54,926 with the ties)
+     - 14,609 / 13,946 / 26,371
+     - 6,169 (11.23%) / 10,058 (18.31%) / 38,699 (70.46%)
+   * - standard-cell leakage by flavour at TT
+     - 82.20 / 22.24 / 1.06 uW
+     - 36.33 / 13.12 / 2.47 uW
+   * - setup endpoints within 10 / 25 / 50 / 100 ps (func, SS)
+     - 0 / 4 / 281 / 1,048
+     - 0 / 4 / 640 / 1,285
+   * - static drop VDD / VSS
+     - 1.4159% / 1.2794%
+     - 1.412% / 1.275%
+   * - clock slew at register clock pins at TT; port skew at SS
+     - 43.5 ps; 28.8 ps
+     - 43 ps; 28.8 ps (limit 47.1)
+
+The frozen part of the job's targets is met by the call's sign-off: standard-cell leakage at TT
+50.8% below release 1.1's, power lower, SLVT share 11.4% of the logic cells (stage count; 11.2%
+of the power table's cells), setup and hold above release 1.1's. The ECO part of the call, its
+sign-off, the own checks of both databases, the views and the release runs were not finished in
+this session: the call stops with the session, in the ECO's first round, and is to be resumed in
+its folder. Its stamps: synthesis 02:23, floorplan 02:25, placement 02:31, placement repair 02:34,
+clock tree 02:39, global route 02:56, detailed route 04:59, finish 05:05, route fix 05:12,
+recovery 05:53. The ECO's start extraction on the call's recovered database equals the trial's
+(+5.93 ps setup at SS, +6.77 ps hold at FF, 13 slew misses).
