@@ -28,7 +28,7 @@ in the testbench document.
      - serious
      - Clock gates closed by a low stage valid stopped the synchronous reset, so with
        ``eq_valid`` low during reset the settings, sums and counters kept their power-up values.
-     - Gates of registers with a reset value are also enabled while the unit's reset is
+     - Gates of registers with a reset value are also enabled while the units' common reset is
        asserted. The two-cycle minimum reset counts the reset registers and the gate's edge.
      - Bench run ``reset_random_start``; gate-level simulation from random starts
    * - R3

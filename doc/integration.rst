@@ -283,7 +283,8 @@ Scan
 
 Every flip-flop is a scan flip-flop, 4,757 in 16 chains from ``scan_in[c]`` to ``scan_out[c]``.
 They shift while ``scan_en`` is 1, on ``clk`` at 100 MHz, and ``scan_en`` also opens every clock
-gate. In functional mode ``scan_en`` must be held at 0.
+gate. In functional mode ``scan_en`` must be held at 0. Before functional use after shifting, the
+block needs the reset of the Geretsried-CPR interface, section Reset.
 
 .. list-table::
    :header-rows: 1

@@ -205,8 +205,8 @@ The consequences are:
 - When C grows, the next ``C_new - C_old`` symbol slots are empty, so no symbol is delivered
   twice. When C shrinks, ``C_old - C_new`` symbols are dropped, so none is delivered late.
 
-A symbol slot has ``dm_valid`` = 1, ``dm_type`` = 0 and the four derotated symbols. The slot of a
-configuration packet carries its status answer (``dm_valid`` = 1, ``dm_type`` = 1).
+A symbol slot has ``dm_valid`` = 1, ``dm_type`` = 0 and the four derotated symbols. The slot of an
+accepted configuration packet carries its status answer (``dm_valid`` = 1, ``dm_type`` = 1).
 
 Throughput is one symbol per stream per cycle: with a symbol word in every cycle, every east slot
 after the first C carries a symbol word.
@@ -284,8 +284,8 @@ packets with no symbol word between them apply to the same symbol, the later one
 Status answers
 --------------
 
-Each configuration packet has exactly one answer, in its own slot. Fields not listed are zero.
-Values are those in force after the request.
+Each accepted configuration packet has exactly one answer, in its own slot. Fields not listed are
+zero. Values are those in force after the request.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +325,11 @@ Phase corrections
 -----------------
 
 A decimation counter counts symbol words. Symbol number D - 1 of each period is a boundary
-symbol, and the count then starts again at 0. At each boundary symbol *n* the mapper takes the
-four unwrapped phases ``u_s(n)`` and the active coefficients ``A[c][s]`` (12-bit signed, ten
-fraction bits) and computes, for each correction *c*::
+symbol, and the count then starts again at 0. The modem's rate of four corrections every 16
+symbols is D = 16, which must be set after each reset, with the coefficients, since the reset
+default is 64. At each boundary symbol *n* the mapper takes the four unwrapped phases
+``u_s(n)`` and the active coefficients ``A[c][s]`` (12-bit signed, ten fraction bits) and
+computes, for each correction *c*::
 
     acc_c = sum over s of A[c][s] * u_s(n)
     fe_phase[12c+11:12c] = ((acc_c + 512) >> 10) modulo 4096
@@ -361,7 +363,8 @@ high again, the west bus is ignored. In detail, for a reset held low in cycles *
   the decimation count, the phases and the turn counts.
 - The memories are not cleared. No word written before the reset is read after it.
 
-A reset held low for one cycle is not allowed.
+A reset held low for one cycle is not allowed. Scan shift leaves every register undefined, so a
+reset as above, with ``scan_en`` at 0, is needed before functional use.
 
 Memory rules
 ------------

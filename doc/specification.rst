@@ -170,10 +170,10 @@ There is one clock, on ``clk``, and no asynchronous input, so there is no synchr
      - 10 ns
      - ``scan_en`` = 1
 
-- ``rst_n`` is registered once in the input stage and once more for each unit. Every register
-  with a reset value is reset synchronously by its unit's copy. The minimum reset length of two
-  cycles gives every unit one reset edge with margin, and the clock gates of such registers
-  are open while the reset is asserted.
+- ``rst_n`` is registered twice in the input stage, and the second register is the synchronous
+  reset of every register with a reset value in every unit. The minimum reset length of two
+  cycles gives every such register one reset edge with margin, and the clock gates of such
+  registers are open while the reset is asserted.
 - Pipeline registers are clocked through ``cpr_clock_gate`` with the stage valid as enable.
   Valid bits are on the free-running clock.
 - Every flip-flop is a scan flip-flop (``SDFH``), swapped in after floorplan and stitched into 16
