@@ -384,3 +384,7 @@ its folder. Its stamps: synthesis 02:23, floorplan 02:25, placement 02:31, place
 clock tree 02:39, global route 02:56, detailed route 04:59, finish 05:05, route fix 05:12,
 recovery 05:53. The ECO's start extraction on the call's recovered database equals the trial's
 (+5.93 ps setup at SS, +6.77 ps hold at FF, 13 slew misses).
+
+The call was not resumed: its build folder was lost with the machine before the next session, in
+the ECO's first round, and with it the rows of runs/signoff.csv that its frozen sign-off had
+written. Run full-8 starts release 1.2's call again from a clean checkout.
