@@ -10,4 +10,6 @@ Stamps written, from the start at 16:50::
 
     synthesis 16:55, floorplan 16:57, placement 17:03
 
-The stamps' names so far are those of the first call, since no stage input changed.
+No stage input changed since the first call, whose record gives its route fix's and recovery's
+stamps as ``fix-54e78239561e6ec2`` and ``recover-1190ce499303770a``; this call's are compared
+with them below when it reaches them.
