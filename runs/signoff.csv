@@ -8,10 +8,10 @@ cpr,core_area_um2,15790.1
 cpr,die_area_um2,16462
 cpr,excepted_endpoints,32
 cpr,exceptions,4
-cpr,hold_slack_ns,0.006858
+cpr,hold_slack_ns,0.008036
 cpr,period_ns,0.941176
-cpr,power_mw,86.837
-cpr,setup_slack_ns,0.018097
+cpr,power_mw,86.069
+cpr,setup_slack_ns,0.018741
 cpr,synth_cells,50468
 cpr,timed_endpoints,20770
 cpr,wire_length_um,230060

@@ -45,10 +45,13 @@ sign-off of the recovered database was **SIGNOFF PASS, 28 checks**, with setup +
 11.4% of the logic cells in SLVT. That call stopped with its session in the ECO's first round,
 and its build folder was lost with the machine before it could be resumed, so its rows of
 runs/signoff.csv never landed and it gives no release. Release 1.2's call was therefore started
-again as run full-8: the same command from a clean checkout of commit b09c8cb, whose stage inputs
-are those of b984042, into an empty build folder. Until its ECO, its sign-offs, the own checks
-of both databases, the views and the release runs are done, release 1.1 below stays the
-released configuration.
+again as run full-8 ([runs/full-8](runs/full-8/record.rst)): the same command from a clean
+checkout of commit b09c8cb, whose stage inputs are those of b984042, into an empty build folder.
+Its stamps up to the recovery stage are the first call's, and its recorded frozen sign-off gives
+the same figures to the last digit: **SIGNOFF PASS, 28 checks**. The own checks, run ahead of
+the call on copies of its frozen results, all pass. Until the call's ECO, its ECO sign-off, its
+own checks of both databases, the views and the release runs are done, release 1.1 below stays
+the released configuration.
 
 A trial of the ECO on the study's recovered database (seven threads, so a forecast of the call's
 ECO and not equal to it) gave the first round 2.6 times release 1.1's negative slack after its
@@ -62,15 +65,15 @@ Targets of the job (the 40% is the job's own target, not the specification's), a
 
 | Target | Release 1.1 frozen / ECO | Release 1.2 |
 |---|---|---|
-| Standard-cell leakage at TT at least 40% lower | 105.51 / 139.52 uW (sign-off power table) | frozen: **51.92 uW, -50.8%** (first call's sign-off); ECO: open |
+| Standard-cell leakage at TT at least 40% lower | 105.51 / 139.52 uW (sign-off power table) | frozen: **51.92 uW, -50.8%** (run full-8's sign-off); ECO: open |
 | Total power at TT not above release 1.1's | 86.84 / 90.06 mW | frozen: **86.07 mW**; ECO: open |
 | SLVT share below 27.0% | 27.0% / 26.95% | frozen: **11.4%** (stage's count of the logic cells); ECO: open (capped at 26.9%) |
 | Setup and hold at least release 1.1's | +18.1 / +6.9 ps frozen, +0.51 / +8.9 ps ECO | frozen: **+18.74 / +8.04 ps**; ECO: open |
 | TT clock slew of the ECO at the worst tree pin not above 59.0 ps | 59.0 ps | open |
 | Every target of the specification as in release 1.1 | met | frozen sign-off passes (28 checks); own checks and ECO open |
 
-Figures of the frozen column come from the first call's recorded sign-off (commit b984042),
-whose build folder was lost; they are not a release run, and run full-8 gives them again.
+Figures of the frozen column come from run full-8's recorded sign-off (commit b09c8cb), equal
+to the first call's; they are not yet a release run.
 
 ## Release 1.1
 
