@@ -95,3 +95,42 @@ power table. Every check passed:
 - ``ir_budget``: IR BUDGET PASS, VDD 1.30%, VSS 1.20% (limit 2.5%).
 
 This is a forecast; the call's own run of the checks is the one that counts.
+
+The ECO, first round
+--------------------
+
+The kit update and the ECO synthesis were written beside the frozen sign-off (stamp
+``eco_synth-2e8dd7ef58740ee4`` at 21:01, the first call's). The ECO started from the recovered
+database at 20:34 on ten threads. Its stage extractions (``eco/extract.tcl``, SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS
+     - Hold at SS / FF
+     - Slew misses
+   * - start (recovered database at the raised capacitance)
+     - +5.93 / 0 ps
+     - +13.92 / +6.77 ps
+     - 13
+   * - first round after its route (stamp ``eco_1-48686daae00d7065``, 21:55)
+     - -49.19 / -5,603.5 ps
+     - +27.10 / +8.69 ps
+     - 9
+   * - release 1.1's first round, for comparison (run full-7)
+     - -41.8 / -2,126 ps
+     -
+     -
+
+The first round's detailed route ended with 0 violations in its log. Its figures equal those of
+the ECO trial in run recover-1 after its first route.
+
+The call was stopped by its process group at 21:56, a minute into the second round, since that
+round (about 80 minutes in run full-7) would end after this session's landing. The second round
+removes its own partial files when it starts again. The call is to be resumed in its folder with
+no input changed: ``cd BUILD/src && make signoff SIGNOFF_FLAGS=--record``, where BUILD is the
+call's folder under the machine's cache (``src`` is the clone of b09c8cb and ``src/build`` links
+to ``../build``). The resumed call runs the frozen sign-off again (the target is phony) beside the
+ECO's second and third rounds and closing step, then the ECO's sign-off and the own checks of
+both databases.
