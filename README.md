@@ -49,9 +49,11 @@ again as run full-8 ([runs/full-8](runs/full-8/record.rst)): the same command fr
 checkout of commit b09c8cb, whose stage inputs are those of b984042, into an empty build folder.
 Its stamps up to the recovery stage are the first call's, and its recorded frozen sign-off gives
 the same figures to the last digit: **SIGNOFF PASS, 28 checks**. The own checks, run ahead of
-the call on copies of its frozen results, all pass. Until the call's ECO, its ECO sign-off, its
-own checks of both databases, the views and the release runs are done, release 1.1 below stays
-the released configuration.
+the call on copies of its frozen results, all pass. The call's ECO has finished its first round
+(-49.19 ps, TNS -5,604 ps after its route, as in the trial below) and was stopped at the start of
+its second round for this landing; it is resumed in its folder. Until the call's ECO, its ECO
+sign-off, its own checks of both databases, the views and the release runs are done, release
+1.1 below stays the released configuration.
 
 A trial of the ECO on the study's recovered database (seven threads, so a forecast of the call's
 ECO and not equal to it) gave the first round 2.6 times release 1.1's negative slack after its
