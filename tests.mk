@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci model_test bench mutants early signoff own_checks own_checks_eco
+.PHONY: ci model_test bench bench_phases mutants early signoff own_checks own_checks_eco
 
 model_test:
 	python3 -m pytest -q tests/test_model.py tests/test_kit_update.py
@@ -12,13 +12,20 @@ model_test:
 bench:
 	signoff run signoff/cpr.toml --only lock,design,bench,coverage --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
+# The bench at the other values of NUM_PHASES, on copies of rtl/cpr.sv and vectors written for
+# each value (the sign-off's bench runs at the RTL's default, and a bench may not override it).
+BENCH_PHASES ?= 7 8 9 10 11 12
+BENCH_RUNS ?=
+bench_phases:
+	python3 scripts/bench_phases.py --phases '$(BENCH_PHASES)' --runs '$(BENCH_RUNS)' -j $(SIGNOFF_JOBS)
+
 mutants:
 	signoff run signoff/cpr.toml --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
 
 early: place
 	signoff run signoff/cpr.toml --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-ci: model_test bench mutants place early check_placement
+ci: model_test bench bench_phases mutants place early check_placement
 
 # SIGN-OFF
 # The full sign-off rebuilds the layout to GDS, then runs the sign-off command and the project's
@@ -41,9 +48,10 @@ signoff_frozen: recover
 signoff_eco: eco eco_synth
 	signoff run signoff/cpr_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco -j $(SIGNOFF_JOBS)
 
-# The project's own checks on the final layout and netlist, each run even when another fails.
+# The project's own checks on the RTL at other parameters and on the final layout and netlist, each
+# run even when another fails.
 own_checks:
-	$(MAKE) --no-print-directory -k scan_shift reset_x reset_x_gates check_layout ir_budget
+	$(MAKE) --no-print-directory -k bench_phases scan_shift reset_x reset_x_gates check_layout ir_budget
 
 # The same checks on the ECO database, with its change count against the frozen one.
 own_checks_eco:

@@ -9,6 +9,14 @@ synth = "build/flow/results/asap7/cpr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/cpr/recovered/6_final.odb"
 gds = "build/flow/results/asap7/cpr/recovered/6_final.gds"
 
+# BENCH
+# A thirteenth run of the bench, beside the twelve of design.json (the most that a bench holds):
+# coefficient writes 1 to 12 cycles before a reset, and a commit after it.
+[[extra_bench]]
+top = "cpr_tb"
+files = ["tb/cpr_tb.sv"]
+plusargs = ["+test=coefficient_resets"]
+
 # MEMORIES
 [[macro]]
 name = "fakeregfile_64x64"
@@ -35,6 +43,19 @@ reason = "scan flip-flops are swapped in after floorplan and the chains are stit
 patch = "tests/faults/packet_pipe_reset.patch"
 command = "make reset_x"
 says = "RESET X FAIL: control output unknown after reset"
+
+# A coefficient write that a reset holds in its pipe lands after the reset; the run
+# coefficient_resets commits after resets 1 to 12 cycles after a write.
+[[fault]]
+patch = "tests/faults/coefficient_write_pipe_reset.patch"
+command = "make bench_phases BENCH_PHASES=6 BENCH_RUNS=coefficient_resets"
+says = "BENCH PHASES FAIL: 1 of 1 runs failed: NUM_PHASES = 6 coefficient_resets"
+
+# A cosine that only the twelve-phase lanes use.
+[[fault]]
+patch = "tests/faults/phase_lane_cosine_12.patch"
+command = "make bench_phases BENCH_PHASES=12"
+says = "BENCH PHASES FAIL: 5 of 13 runs failed"
 
 # The swap takes two neighbours of one chain. Whether the check then reports a broken chain or
 # flip-flops left off every chain depends on the chain order, which follows placement (run

@@ -44,6 +44,14 @@ rcx = "$kit/rcx_patterns.rules"
 start = "$frozen/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# BENCH
+# A thirteenth run of the bench, beside the twelve of design.json (the most that a bench holds):
+# coefficient writes 1 to 12 cycles before a reset, and a commit after it.
+[[extra_bench]]
+top = "cpr_tb"
+files = ["tb/cpr_tb.sv"]
+plusargs = ["+test=coefficient_resets"]
+
 # MEMORIES
 [[macro]]
 name = "fakeregfile_64x64"

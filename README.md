@@ -289,6 +289,9 @@ what the command does not measure, or cannot run here:
   at the table's power, to judge a grid change before the flow runs again;
 - `make eco_count`: banned instances, the share of changed instances, macros, outline and pins
   of the ECO database against the frozen one;
+- `make bench_phases`: the thirteen bench runs at `NUM_PHASES` 7 to 12, each on a copy of
+  rtl/cpr.sv with that default and on vectors that the model gives for it, since the sign-off's
+  bench runs only the RTL's default (in CI; Testbench runs, "Other values of NUM_PHASES");
 - `make check_placement`: the placed design and the flow's settings against the floorplan and
   scan targets, with both modes' SDC (in CI).
 
@@ -322,8 +325,9 @@ make ci
 ```
 
 runs the model's and the kit update's unit tests, `signoff run signoff/cpr.toml --only
-lock,design,bench,coverage`, the mutants, the flow through global placement, `signoff run
---early` on the placed database and the placement check. The flow's later stages are
+lock,design,bench,coverage`, the bench at `NUM_PHASES` 7 to 12 (`make bench_phases`), the
+mutants, the flow through global placement, `signoff run --early` on the placed database and the
+placement check. The flow's later stages are
 `make place_repair`, `cts`, `grt`, `route`, `final`, `route_fix`, `kit` and `eco`;
 `make layout_image` draws the routed layout and `make views` writes the hand-off views. Build
 results go to build/.
