@@ -127,10 +127,7 @@ The first round's detailed route ended with 0 violations in its log. Its figures
 the ECO trial in run recover-1 after its first route.
 
 The call was stopped by its process group at 21:56, a minute into the second round, since that
-round (about 80 minutes in run full-7) would end after this session's landing. The second round
-removes its own partial files when it starts again. The call is to be resumed in its folder with
-no input changed: ``cd BUILD/src && make signoff SIGNOFF_FLAGS=--record``, where BUILD is the
-call's folder under the machine's cache (``src`` is the clone of b09c8cb and ``src/build`` links
-to ``../build``). The resumed call runs the frozen sign-off again (the target is phony) beside the
-ECO's second and third rounds and closing step, then the ECO's sign-off and the own checks of
-both databases.
+round (about 80 minutes in run full-7) would end after that session's landing. Its build folder
+was lost with the machine before the next session, so the call cannot be resumed: its ECO rounds
+two and three, closing step, ECO sign-off, own checks, views and release runs were not run.
+Release 1.2 needs a new call from a clean checkout into an empty build folder.

@@ -51,9 +51,10 @@ Its stamps up to the recovery stage are the first call's, and its recorded froze
 the same figures to the last digit: **SIGNOFF PASS, 28 checks**. The own checks, run ahead of
 the call on copies of its frozen results, all pass. The call's ECO has finished its first round
 (-49.19 ps, TNS -5,604 ps after its route, as in the trial below) and was stopped at the start of
-its second round for this landing; it is resumed in its folder. Until the call's ECO, its ECO
-sign-off, its own checks of both databases, the views and the release runs are done, release
-1.1 below stays the released configuration.
+its second round for a landing. Its build folder was lost with the machine after that landing,
+so the call cannot be resumed, and release 1.2 needs a new call from a clean checkout. Until a
+call's ECO, its ECO sign-off, its own checks of both databases, the views and the release runs
+are done, release 1.1 below stays the released configuration.
 
 A trial of the ECO on the study's recovered database (seven threads, so a forecast of the call's
 ECO and not equal to it) gave the first round 2.6 times release 1.1's negative slack after its

@@ -28,4 +28,4 @@ Slack figures are at the slow corner (SS) with the 5% OCV derates, 10% on the me
 | full-6 (not finished) | 283781d (synthesis to GDS), bc742ad (route edit stopped), 9993c6f (route edit, route fix, first frozen sign-off), fa8679a and 9d06a30 (tree stage to frozen sign-off; ECO running) | new grid from a clean checkout: first frozen database failed faults only; after the tree-stage fix the frozen design is SIGNOFF PASS (28 checks), ir VDD 1.42% and VSS 1.28% at the memories' Liberty power, power 86.84 mW; all own checks pass; ECO in its rounds | +18.1 | 0 | +6.9 (worst of SS and FF) | 0 at global route | 0 router markers, DRC and LVS pass | cells 6,247 um2 (sign-off) | [full-6/record.rst](full-6/record.rst) |
 | full-7 | 17aacc8 (call), 4972d9c (skew step), f375e07 (ECO round three), 56b391e (closing step to own checks and views), ad54c14 (release runs) | run full-6's call again from a clean checkout on a new machine, resumed twice in the same folder: synthesis to GDS, route edit, route fix, recorded frozen sign-off (SIGNOFF PASS, 28 checks), the three-round ECO with the changed skew step, the closing step with the TT clock-slew swap, recorded ECO sign-off (SIGNOFF PASS, 29 checks), own checks of both databases; views; release runs of both configurations (release 1.1) | +18.1 frozen, +0.51 ECO (-41.8, -33.8, -8.5 after the three routes) | 0 | +6.9 frozen, +8.9 ECO (worst of SS and FF) | 0 at global route | 0 router markers, DRC and LVS pass, in both | cells 6,247 um2 frozen, 6,754 um2 ECO (sign-off); ir VDD 1.42% / VSS 1.28% frozen, 1.42% / 1.27% ECO | [full-7/record.rst](full-7/record.rst) |
 | recover-1 | 22519ae to b984042 (recovery stage), study folder | release 1.1's leakage baseline (power by group, leakage by flavour at TT and SS, slack distribution); each endpoint's setup loss at the kit update's extraction on run full-7's frozen database (largest 32.6 ps), which sets the stage's 40 ps guard; the recovery stage on run full-7's route-fixed database: 16,021 swaps, SLVT 27.0% to 11.4%, standard-cell leakage at TT -50.1% by the project's script; the ECO trial's first two rounds (-49.2 ps, TNS -5,604 after the first route; -35.7 ps, TNS -280 after the second); release 1.2's call (b984042): frozen part to the recovery stage, recorded frozen sign-off SIGNOFF PASS (28 checks), standard-cell leakage 51.92 uW (-50.8%), power 86.07 mW; ECO not finished | +18.74 frozen (call's sign-off) | 0 | +8.04 (worst of SS and FF, call's sign-off) | | 0 router markers, DRC and LVS pass | cells 6,247 um2 (sign-off); SLVT 11.4% | [recover-1/record.rst](recover-1/record.rst) |
-| full-8 (running) | b09c8cb (call) | release 1.2's call again from a clean checkout into an empty build folder, after the first call's folder (recover-1) was lost: synthesis to GDS, route fix, recovery stage (stamps equal the first call's), recorded frozen sign-off SIGNOFF PASS (28 checks), own checks ahead of the call (all pass); the ECO's first round (-49.19 ps, TNS -5,604 after its route); call stopped at the second round, to be resumed | +18.74 frozen | 0 | +8.04 frozen (worst of SS and FF) | | 0 router violations | standard-cell leakage 51.92 uW at TT (-50.8%), 383.7 uW at SS (-46.5%); SLVT 11.4% | [full-8/record.rst](full-8/record.rst) |
+| full-8 (stopped, folder lost) | b09c8cb (call) | release 1.2's call again from a clean checkout into an empty build folder, after the first call's folder (recover-1) was lost: synthesis to GDS, route fix, recovery stage (stamps equal the first call's), recorded frozen sign-off SIGNOFF PASS (28 checks), own checks ahead of the call (all pass); the ECO's first round (-49.19 ps, TNS -5,604 after its route); call stopped at the second round; its folder was lost with the machine, so it cannot be resumed | +18.74 frozen | 0 | +8.04 frozen (worst of SS and FF) | | 0 router violations | standard-cell leakage 51.92 uW at TT (-50.8%), 383.7 uW at SS (-46.5%); SLVT 11.4% | [full-8/record.rst](full-8/record.rst) |
