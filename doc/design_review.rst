@@ -95,8 +95,10 @@ in the testbench document.
      - A tie in quadrant rounding: at 16-QAM, L = 8 and a true phase of 5 degrees, a window of
        only (3,1), (-1,3), (-3,-1), (1,-3) points picks k = 4, the difference is exactly half a
        quarter turn, and rounding half up slips the phase by a quarter turn for good.
-     - At a difference of exactly +-512 the previous quadrant is kept. At the delivered six
-       phases, test phases *k* and *k* + 3 are exactly 512 apart, so the tie arises.
+     - At a difference of exactly +-512 the previous quadrant is kept. What this undoes, and
+       that a wrong minimum can still slip the phase, is in the Geretsried-CPR interface,
+       section Phase estimation, step 6. At the delivered six phases, test phases *k* and
+       *k* + 3 are exactly 512 apart, so the tie arises.
      - Model tests of the tie; bench run ``quadrant_tie``, which drives the unwrap to the tie and
        one test phase beyond it at 16-QAM and L = 8 and checks that no quarter-turn slip occurs
    * - S2

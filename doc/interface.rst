@@ -156,8 +156,10 @@ For every symbol *n* of stream *s* and every *k*:
        phi(n) = q(n) * 1024 + a                                   (modulo 4096)
 
    The quadrant arithmetic is modulo 4. This picks the candidate q*1024 + a that is nearest to
-   ``phi(n-1)``. At exactly half a quarter turn the previous quadrant is kept, because rounding
-   either way would let a single wrong minimum move the phase by a quarter turn for good.
+   ``phi(n-1)``. At exactly half a quarter turn the previous quadrant is kept, so a wrong minimum
+   there is undone when the next symbol selects the earlier test phase again. A wrong minimum,
+   at the tie or not, can still slip the phase by a quarter turn for good, for example at 16-QAM
+   and short windows; no slip rate is specified.
 
 7. Turn count. A 10-bit count ``t`` is incremented when q steps from 3 to 0 and decremented when
    it steps from 0 to 3 (modulo 1024). The unwrapped phase is the 22-bit value
